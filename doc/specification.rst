@@ -1,0 +1,420 @@
+Specification
+=============
+
+Sussexite-FSYNC is the pilot acquisition and frame-sync block of a space-time
+coded telemetry receiver. One block serves four channels, and the ground
+receiver chip carries two blocks for eight. Each channel carries one test
+article's downlink, sent from two antennas with a known pilot each in every
+frame. The block correlates every new sample position of every channel against
+both pilots over eight coarse frequency bins, keeps the strongest candidates,
+pairs the two pilots' peaks into frame timing, coarse frequency and
+differential delay, and runs a search, check, lock and flywheel strategy for
+each channel. The samples themselves pass through unchanged, 4,096 cycles
+later, so that the next stage receives them together with the estimates.
+
+The block is one flat level, ``fsync``, on ASAP7 at 1.1 GHz (period
+0.909 ns), with 17 SRAMs. What you see at its ports and registers is given in
+the interface description. This page is the plan: the units, the pipeline,
+the memories, the clocking, the floorplan and the sizes and margins behind
+them.
+
+Rates
+-----
+
+The core clock runs at 16 times the channel sample rate, 68.75 MS/s. Four
+channels share one stream, so a beat arrives at most once in four cycles and a
+channel at most once in 16. Every new sample of a channel opens one new
+hypothesis (a 256-sample window ending at that sample), so the block must
+evaluate one hypothesis every four cycles.
+
+A hypothesis is 16 segments of 16 samples. The correlator array evaluates one
+segment of ROWS adjacent hypotheses of one channel in each cycle, so it
+finishes ROWS hypotheses every 16 cycles. The array serves the channels in a
+fixed rotation of 16-cycle slots, and a channel gains at most four samples
+between two of its slots. ROWS = 4 therefore keeps up exactly, and it is
+fixed at 4. A fifth or sixth row would only be busy at a higher sample rate
+than the one required, would need more delay-line capacity than four banks
+give (1,280 or 1,536 beats in 4,096 cycles, against 1,024) and would need a
+second held write in the history. The planned 50,000 cells is an estimate,
+and the count at the first synthesis is recorded in the run records.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - ingress
+     - ``smp_ingress``
+     - core
+     - registers the west stream and numbers each channel's samples
+   * - history
+     - ``history``
+     - core
+     - four channel tiles, each a pair of 64x256 banks (even and odd words),
+       a 256-bit word image of the current word of each channel, one held
+       write, two consecutive words read a cycle for the channel in its slot
+   * - slot control
+     - ``slot_control``
+     - core
+     - the slot rotation, group selection and read addresses
+   * - window
+     - ``window_select``
+     - core
+     - the ROWS + 15 samples of a segment from the two words read
+   * - correlator
+     - ``corr_array``, ``corr_row``
+     - core
+     - ROWS rows one sample and one cycle apart, 16 ternary taps a pilot and
+       a pipelined adder tree in each
+   * - segment accumulator
+     - ``seg_accum``
+     - core
+     - one two-port 128x64 bank a row, folding 16 segment sums into 8 partials
+   * - frequency search
+     - ``freq_search``
+     - core
+     - a row's 8-point transform, magnitude estimate and best bin
+   * - peak ordering
+     - ``peak_list``
+     - core
+     - eight lists (channel by pilot) of the four strongest candidates
+   * - estimator
+     - ``estimator``
+     - core
+     - expiry, pairing, search, check, lock and flywheel, the estimate port
+   * - stamp store
+     - ``stamp_store``
+     - core
+     - the snapshot tag of each recent sample and the stamp of each channel
+   * - delay line
+     - ``delay_line``
+     - core
+     - four 256x32 banks holding up to 1,024 beats, replayed after exactly
+       4,096 cycles
+   * - ring node
+     - ``ring_node``
+     - ring
+     - one node of the register ring
+   * - ring registers
+     - ``ring_regs``
+     - ring
+     - the register file, the template staging word and the ring side of the
+       core transfers
+   * - core configuration
+     - ``core_config``
+     - core
+     - the core's copy of the configuration, template writes, status
+       snapshots
+   * - station time
+     - ``time_sync``
+     - time, core
+     - snapshots of the station time handed to the core
+   * - wrappers
+     - ``sram_history``, ``sram_template``, ``sram_accum``, ``sram_delay``,
+       ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
+     - any
+     - every SRAM, clock gate, clock mux, synchroniser and reset synchroniser
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A free-running counter of six bits gives the slot: bits 5:4 are the channel
+and bits 3:0 the segment. At the start of a channel's slot, slot control
+checks whether the channel's next group of four hypotheses (ending at samples
+4\ *m* to 4\ *m* + 3) has all its samples written to the history and ``run``
+is 1. If so the slot is active and, in segment cycle *s*, reads the two words
+that hold samples 4\ *m* - 255 + 16\ *s* to 4\ *m* - 237 + 16\ *s*. That first
+sample lies at offset 1, 5, 9 or 13 of the lower word, so the window always
+lies in the two words of one read, one from each bank. Otherwise the slot is
+idle and nothing is read. While ``run`` is 0 the next group follows the
+written samples, so groups that complete meanwhile are skipped.
+
+A channel gains at most four samples between two slot starts, and a sample
+that arrives during the channel's own slot is written as soon as the slot
+ends, so at most one group is ever waiting.
+
+The template word of segment *s*, at address {PILOT_SEL of the channel, *s*},
+is read one cycle after the history words, so that the template read data
+meets the registered window at row 0. Row *r* receives both the window and
+the template word one cycle after row *r* - 1, through registers in each row,
+so no window or template net drives more than one row.
+
+Accumulator schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Let segment *s* of a row's hypothesis leave the adder tree in cycle
+*t*\ :sub:`0` + *s*. The bank's word *k* of half *h* holds the partial *k*
+(both pilots, 16 bits a component).
+
+* Cycle *t*\ :sub:`0` + 2\ *k*: raw write of segment 2\ *k* to word *k*.
+* Cycle *t*\ :sub:`0` + 2\ *k* + 1: fold read of word *k*, one cycle after
+  the raw write has landed. Segment 2\ *k* + 1 waits in a register.
+* Cycle *t*\ :sub:`0` + 2\ *k* + 2: the read data and the waiting sum are
+  added into the write-data register.
+* Cycle *t*\ :sub:`0` + 2\ *k* + 3: write-back of partial *k*.
+
+Raw writes fall on even and write-backs on odd cycles, fold reads on odd and
+search reads on even cycles, across the slot boundary too. The search reads
+the eight partials of the half that the previous active slot filled, during
+the 16 cycles after that slot, so the half being folded is never the half
+being read. A half is read only after a full active slot has filled it, so
+start-up contents and idle slots never reach the search.
+
+Frequency search and peak lists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row's search takes one partial every two cycles and accumulates all
+eight bins of both pilots, so the transform is done when the last partial is
+in. The magnitudes and the best bin are then found over the next cycles, and
+the row gives one candidate for each pilot every 16 cycles. The rows are one
+cycle apart, and the peak lists take one candidate a cycle in the order row 0
+to 3, pilot A then B, so the eight candidates of a group never meet.
+
+Inserting into a sorted list of four compares the new magnitude with all four
+entries, selects the place and shifts the rest, in one cycle. Candidates of
+one list can arrive in consecutive cycles, so this loop cannot be pipelined.
+The peak-list registers are clocked late by the skew schedule to give the
+compare more of the cycle.
+
+Latency
+~~~~~~~
+
+The worst case of the interface's 400-cycle bound, in cycles, for the later
+pilot's last sample at 4\ *m* + 2, confirmed by the group ending at
+4\ *m* + 7:
+
+============================================  ======
+Step                                          Cycles
+============================================  ======
+five more samples at one every 16 cycles          80
+held write of the last one                        16
+wait for the channel's slot                       64
+16 segments                                       16
+history read, window, template                     3
+adder tree and row skew                            8
+fold of the last partial                           3
+search reads of eight partials                    16
+transform, magnitudes, best bin                   12
+peak list, eight candidates                        9
+evaluation and estimate register                   6
+total                                            233
+============================================  ======
+
+Unit boundaries
+---------------
+
+Every unit has ``clk`` and an active-high synchronous ``rst`` of its
+domain. Buses carry channel *c* at bits [*c*\ W +: W] where a unit has one
+value a channel. Data of a sample is {I, Q}.
+
+=================  ==============================  =====  ======================================
+Unit               Signal                          Width  Meaning
+=================  ==============================  =====  ======================================
+smp_ingress out    beat_valid                      1      an accepted beat, two edges after the port
+                   beat_chan                       2
+                   beat_sample                     16     {I, Q}
+                   beat_index                      16     the channel's sample index
+history in         beat_*                                 from ingress
+history in         rd_valid, rd_chan, rd_word      1,2,7  read word rd_word and rd_word + 1 of rd_chan
+history out        rd_lo, rd_hi                    256    the two words, the cycle after rd_valid
+history out        written_next                    4x16   index of each channel's next sample to write
+history out        wrapped                         4      the channel's index has wrapped since reset
+slot_control out   tmpl_rd_valid, tmpl_rd_addr     1, 8   template read, one cycle after the history read
+slot_control out   tok_valid, tok_chan, tok_group  1,2,14 segment token of an active slot
+                   tok_seg, tok_ok                 4, 4   segment; row r's hypothesis gives a candidate
+corr_array out     sum_valid[r], sum_chan[r]       1, 2   row r's segment sum, one cycle after row r-1
+                   sum_group[r], sum_seg[r]        14, 4
+                   sum_ok[r]                       1
+                   sum_data[r]                     56     {B im, B re, A im, A re}, 14 bits each
+seg_accum out      part_valid, part_k              1, 3   one partial every two cycles
+                   part_data                       64     {B im, B re, A im, A re}, 16 bits each
+                   part_chan, part_index, part_ok  2,16,1 the hypothesis (row r ends at 4m + r)
+freq_search out    cand_valid                      1      once a hypothesis, also when cand_ok is 0
+                   cand_chan, cand_index, cand_ok  2,16,1
+                   cand_a_mag, cand_a_bin          18, 3
+                   cand_b_mag, cand_b_bin          18, 3
+estimator out      est_valid, est_data             1, 48  the east port, registered
+                   states                          8      channel c's state at bits 2c+1:2c
+                   rec_valid, rec_chan, rec_index  1,2,6  record the stamp of pilot A's last sample
+stamp_store out    stamp_value, stamp_ok           4x64,4 each channel's latest stamp
+time_sync out      snap_new, snap_value, snap_ok   1,64,1 a new snapshot (core clock); current validity
+core_config out    run, frame_len, thr_search      1,16,16
+                   thr_lock, check_count           16, 3
+                   flywheel_count, slip, pilot_sel 3,4,16
+                   tmpl_wr_valid, tmpl_wr_addr     1, 8
+                   tmpl_wr_data                    128
+ring_node out      reg_rd, reg_wr, reg_addr        1,1,12 register access, one ring cycle
+                   reg_wdata                       16
+ring_node in       reg_rdata                       16     same cycle as reg_rd
+ring_node out      tmpl_valid, tmpl_addr           1, 8   a complete template packet
+                   tmpl_data                       128
+=================  ==============================  =====  ======================================
+
+The ring and core transfer configuration and template words by a four-phase
+request and acknowledge, and status snapshots the other way.
+
+=============  =====  ======  ===================================================
+Signal         Width  Driver  Meaning
+=============  =====  ======  ===================================================
+cfg_req        1      ring    a transfer is pending
+cfg_payload    137    ring    [136] 1 template, 0 configuration; [135:128] template address; [127:0] data
+cfg_ack        1      core    the core has taken the payload
+cfg_result     1      core    1 taken, 0 refused (template with ``run`` = 1); stable while cfg_ack is 1
+sts_req        1      core    a status snapshot is pending
+sts_payload    271    core    [0] run, [1] configuration loaded, [2] station time valid,
+                              [10:3] states, [14:11] stamp valid, [270:15] four stamps, channel 0 lowest
+sts_ack        1      ring    the ring has taken the snapshot
+=============  =====  ======  ===================================================
+
+Configuration data in cfg_payload: bit 0 ``run``, bits 31:16 FRAME_LEN, 47:32
+THR_SEARCH, 63:48 THR_LOCK, 79:64 SCLF, 95:80 PILOT_SEL.
+
+A sender loads its payload register only while request and acknowledge are
+both low, one cycle of its clock before it raises the request, and holds it
+until it sees the acknowledge. Its reset lowers the request and leaves the
+payload as it is, so a receiver never takes a payload that is changing or
+that holds reset values. The receiver takes the payload when its
+synchronised request is high and its acknowledge low, then raises the
+acknowledge, and lowers it when the request has fallen. A transfer is done
+when the sender has seen the acknowledge rise and fall. While the core is in
+reset its acknowledge is low, so a pending template write waits and is taken
+after the reset.
+
+Each receiver takes the payload at most four of its own cycles after the
+request rose, and the payload cannot change until the acknowledge has
+crossed back, so the payload paths are bounded by set_max_delay and need no
+synchroniser of their own. After a core reset the core raises sts_req with
+the configuration-loaded bit clear, and the ring then sends the
+configuration.
+
+Station time crosses as a held 64-bit snapshot with a valid bit and a toggle.
+The time side loads the snapshot and flips the toggle every fourth time_clk
+cycle, and its reset clears snapshot, valid bit and toggle at one edge. The
+core takes the snapshot three core cycles after it sees the toggle change,
+long before the next change 40 ns later. During a core reset the core
+follows the toggle without taking a snapshot, so a toggle that changed
+during the reset is not taken at a random moment afterwards.
+
+Memories
+--------
+
+=============  ======================  =====  ==============  ===========================================
+Bank           Macro                   Count  Size (um)       Use
+=============  ======================  =====  ==============  ===========================================
+history        ``fakeram7_64x256``     8      33.25 x 46.80   a channel's ring of 128 words of 16 samples,
+                                                              even words in one bank and odd in the other
+template       ``fakeram_256x128``     1      16.72 x 84.00   16 pilot pairs of 16 segments
+accumulator    ``fakeregfile_128x64``  4      8.36 x 33.60    two halves of eight partials for each row
+delay          ``fakeram7_256x32``     4      8.36 x 42.00    beat *k* in bank *k* mod 4: {valid, channel,
+                                                              I, Q, 12-bit entry cycle}
+=============  ======================  =====  ==============  ===========================================
+
+Macro area is 16,381 um2. Every macro's pins lie on its west edge on M4. The
+kit's views have one typical timing view (clock to output 218 ps, setup and
+hold 50 ps), so sign-off derates them by 10% and every figure that rests on
+them is an estimate. The kit ships a stub or a wrong model for some of them,
+so the project has its own behavioural model of each at the kit's pin names
+(rtl/models). In those models a read updates the read data after the clock
+edge and a write leaves it unknown, so the design uses read data only in the
+cycle after a read.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============  ==================  ==========================================
+Clock      Period        Relation            Domain
+=========  ============  ==================  ==========================================
+core_clk   0.909 ns      own                 everything but the ring and time units
+ring_clk   8 ns          asynchronous        ``ring_node``, ``ring_regs``
+time_clk   10 ns         asynchronous        time side of ``time_sync``
+scan_clk   5 ns          shift mode only     every register, through one ``clock_mux`` a domain
+=========  ============  ==================  ==========================================
+
+Setup uncertainty is 3% of each period (27.3 ps on core_clk) and hold
+uncertainty 8 ps. The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
+and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), each with its own
+constraint file, each timed at SS, TT and FF with 5% OCV.
+
+Each domain's reset pin passes through a two-stage ``sync_cell`` and one more
+register in ``reset_sync``, so its assertion and release are both synchronous
+and timed, and every register of the domain takes it as a synchronous reset.
+No ASAP7 scan flip-flop has an asynchronous reset, so none is used. A reset
+that reached some registers one cycle before others could otherwise tear a
+held payload. In shift mode the resets are held inactive.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east to west, sized for 54%
+utilisation: standard-cell area after synthesis plus the 16,381 um2 of
+macros, over the core area. The flow derives it from the synthesized netlist,
+and the run records give the figures of each run. The outline is frozen at
+RTL freeze.
+
+Data flows west to east, and so does the floorplan.
+
+* History tiles lie along the north edge (channels 0 and 1) and the south
+  edge (channels 2 and 3) in the western 65% of the core. The two banks of a
+  tile face each other, one mirrored, so that their pin edges share one
+  vertical channel that holds the word image, the held write and the read
+  registers of that tile.
+* The band between the north and south tiles holds the ingress at its west
+  end, then the window select and the correlator rows from west to east.
+* The template bank stands upright at the east end of the history tiles, its
+  pins facing west toward the start of the array.
+* The accumulator banks stand beside their rows, and the frequency search,
+  peak lists and estimator follow eastward.
+* The delay banks stand near the east edge as two columns of two, one column
+  mirrored so that both pin edges face a shared channel that holds the
+  read-ahead and output registers. A single column would be 168 um tall,
+  more than the core.
+* The ring node and the station time capture sit under the north pins.
+
+Every macro keeps a halo for pin escape and hold buffers, and no macro is
+turned by 90 degrees.
+
+Clock tree and skew schedule
+----------------------------
+
+The register tree of core_clk is balanced for at most 80 ps of skew and
+350 ps of insertion delay at its unscheduled sinks. The scheduled sinks are
+the SRAM clock pins and the peak-list registers.
+
+* The history and template banks and the accumulators' read clocks are
+  clocked early, so that their reads reach the window register, the sign
+  select and the 16-bit add in time, and their 50 ps hold needs fewer
+  buffers.
+* The accumulators' write clocks stay on the tree.
+* The peak-list registers are clocked late, so that the compare gets more of
+  the cycle. The loop through a list gains nothing from an offset and must
+  fit the period on its own.
+
+Offsets are made of buffer delay, which about halves from SS to FF, so each
+scheduled sink has a planned arrival at SS and at FF, taken from the built
+tree. Early offsets are sized for hold at FF and checked for setup at SS. No
+offset exceeds 120 ps at either corner, and each achieved arrival must lie
+within 15 ps of its plan.
+
+Power
+-----
+
+Signals use M1 to M7. M8 and M9 carry the power mesh and the block's supply
+pins. M1 and M2 carry the rails, and M5 straps cross the macros' M4 supply
+pins. Static IR drop is at most 2% on each rail, with 2.5 mW for each
+history, template and accumulator bank and 0.5 mW for each delay bank, on
+abstract models.
+
+Test
+----
+
+Full scan uses 16 chains. No chain crosses a clock domain, so no lockup latch
+is needed: the ring and time domains have one chain each, and the core's 14
+chains are balanced within one flip-flop. No chain ends on a synchroniser's
+first stage. Every clock gate is an ICG behind ``clock_gate`` with its test
+enable on ``scan_en``. In shift mode every domain runs on ``scan_clk``
+through its ``clock_mux``.
