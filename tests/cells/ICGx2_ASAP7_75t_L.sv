@@ -1,0 +1,21 @@
+// Integrated clock gate, for simulations outside sign-off
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Follow the enable while the clock is low, as the cell's latch does
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
