@@ -89,6 +89,7 @@
       "+test=templates",
       "+test=adjacent",
       "+test=expiry",
+      "+test=lists",
       "+test=lost"
     ]
   },

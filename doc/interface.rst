@@ -496,8 +496,11 @@ template write can be pending at a time: a template packet that ends while the
 previous template write has not completed is refused, leaves the pending one
 unchanged and sets TMPL_LOST. At the full ring rate a template packet takes 72
 ns (nine beats), which is more than the transfer, so back-to-back template
-packets are all taken while the core is out of reset. Set ``run`` to 0 and
-wait for STATUS bit 0 to read 0 before you load templates.
+packets are all taken while the core is out of reset and no configuration
+transfer is under way. After a core reset the ring sends the configuration
+again, and a back-to-back load that meets that transfer can lose one packet,
+with TMPL_LOST set. Set ``run`` to 0 and wait for STATUS bit 0 to read 0
+before you load templates, and read TMPL_LOST after a load.
 
 Resets
 ------

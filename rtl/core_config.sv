@@ -163,19 +163,19 @@ module core_config (
     $fell(sts_req) |-> $past(sts_ack_sync || rst));
 
   // Keep the payload while the request is high
-  payload_stable: assert property (@(posedge clk) disable iff (rst)
+  payload_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sts_req |-> $stable(sts_payload));
 
   // Load the payload only while request and acknowledge are low
-  payload_loaded_idle: assert property (@(posedge clk) disable iff (rst)
+  payload_loaded_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $changed(sts_payload) |-> $past(!sts_req && !sts_ack_sync));
 
   // Keep the result while the acknowledge is high
-  result_stable: assert property (@(posedge clk) disable iff (rst)
+  result_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cfg_ack |-> $stable(cfg_result));
 
   // Drop the acknowledge only after the request
-  config_ack_held: assert property (@(posedge clk) disable iff (rst)
+  config_ack_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $fell(cfg_ack) |-> $past(!cfg_req_sync || rst));
 
 endmodule

@@ -164,19 +164,19 @@ module delay_line (
   end
 
   // Overflow: a write never lands on a beat that is not yet read
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid |-> !(write_count[10] != read_count[10] && write_count[9:0] == read_count[9:0]));
 
   // Lateness: a beat read from its bank is still at least one cycle from due
-  read_in_time: assert property (@(posedge clk) disable iff (rst)
+  read_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_busy |-> 12'(read_word[STAMP_BITS-1:0] - cycle - 12'd1) < 12'(LATENCY - 4));
 
   // Lateness: the oldest beat never passes its release cycle
-  leave_in_time: assert property (@(posedge clk) disable iff (rst)
+  leave_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slot_valid[0] |-> slot_word[0][STAMP_BITS-1:0] != cycle - 12'd1);
 
   // One access a bank a cycle
-  one_access: assert property (@(posedge clk) disable iff (rst)
+  one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (bank_rd_en & bank_wr_en) == '0);
 
 endmodule

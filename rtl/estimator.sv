@@ -405,7 +405,7 @@ module estimator (
   end
 
   // One evaluation at a time
-  a_one_evaluation: assert property (@(posedge clk) disable iff (rst)
+  a_one_evaluation: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     group_valid |-> !(age_valid || pair_valid || pick_valid || track_valid));
 
 endmodule

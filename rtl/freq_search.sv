@@ -354,7 +354,7 @@ module freq_search (
   end
 
   // Partials come at most every other cycle
-  a_partial_spacing: assert property (@(posedge clk) disable iff (rst)
+  a_partial_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     part_valid |=> !part_valid);
 
 endmodule

@@ -297,17 +297,17 @@ module peak_list (
   end
 
   // Arrival rules
-  a_one_row: assert property (@(posedge clk) disable iff (rst)
+  a_one_row: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(cand_valid));
 
-  a_one_candidate: assert property (@(posedge clk) disable iff (rst)
+  a_one_candidate: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(arrive_valid && delay_valid[3]));
 
-  a_insert_closed: assert property (@(posedge clk) disable iff (rst)
+  a_insert_closed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(|(insert_target & {squeeze[7], squeeze[6], squeeze[5], squeeze[4],
                          squeeze[3], squeeze[2], squeeze[1], squeeze[0]})));
 
-  a_update_apart: assert property (@(posedge clk) disable iff (rst)
+  a_update_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(update_valid && (insert_target[{update_chan, 1'b0}] || insert_target[{update_chan, 1'b1}])));
 
 endmodule

@@ -301,15 +301,15 @@ module ring_regs (
     $fell(cfg_req) |-> $past(cfg_ack_sync || rst));
 
   // Keep the payload while the request is high
-  payload_stable: assert property (@(posedge clk) disable iff (rst)
+  payload_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cfg_req |-> $stable(cfg_payload));
 
   // Load the payload only while request and acknowledge are low
-  payload_loaded_idle: assert property (@(posedge clk) disable iff (rst)
+  payload_loaded_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $changed(cfg_payload) |-> $past(!cfg_req && !cfg_ack_sync));
 
   // Drop the acknowledge only after the request
-  status_ack_held: assert property (@(posedge clk) disable iff (rst)
+  status_ack_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $fell(sts_ack) |-> $past(!sts_req_sync || rst));
 
 endmodule

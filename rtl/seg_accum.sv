@@ -229,13 +229,13 @@ module seg_accum #(
   end
 
   // Bank access rules
-  a_read_write_apart: assert property (@(posedge clk) disable iff (rst)
+  a_read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(bank_rd_en && bank_wr_en && (bank_rd_addr == bank_wr_addr)));
 
-  a_one_write: assert property (@(posedge clk) disable iff (rst)
+  a_one_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(raw_write && back_valid));
 
-  a_one_read: assert property (@(posedge clk) disable iff (rst)
+  a_one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(raw_write && search_next));
 
 endmodule

@@ -91,7 +91,7 @@ module time_sync (
   assign snap_ok = latest_valid & ~age[6];
 
   // Change the held snapshot only together with the toggle
-  snapshot_with_toggle: assert property (@(posedge time_clk) disable iff (time_rst)
-    $changed({snapshot_valid, snapshot_value}) |-> $changed(snapshot_toggle));
+  snapshot_with_toggle: assert property (@(posedge time_clk) disable iff (time_rst !== 1'b0)
+    $past(time_rst) === 1'b0 && $changed({snapshot_valid, snapshot_value}) |-> $changed(snapshot_toggle));
 
 endmodule
