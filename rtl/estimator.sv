@@ -343,8 +343,10 @@ module estimator (
       end else if (flywheel_estimate) begin
         expect_start[track_chan] <= track_expect_next;
       end
-      if (track_found) begin
-        hold_index[16*track_chan +: 16] <= track_later;
+      for (int c = 0; c < 4; c++) begin
+        if (track_found && track_chan == 2'(c)) begin
+          hold_index[16*c +: 16] <= track_later;
+        end
       end
     end
   end

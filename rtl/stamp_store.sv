@@ -19,7 +19,7 @@ module stamp_store (
 
   logic [63:0] snapshot_table [32];
   logic [4:0]  newest_tag;
-  logic [5:0]  sample_entry [4][64];
+  logic [5:0]  sample_entry [256];
   logic        accepted_ok;
 
   logic        lookup_valid;
@@ -79,7 +79,7 @@ module stamp_store (
       always_ff @(posedge gclk) begin
         stored <= {newest_tag, accepted_ok};
       end
-      assign sample_entry[c][e] = stored;
+      assign sample_entry[64*c+e] = stored;
     end
   end
 
@@ -94,7 +94,7 @@ module stamp_store (
 
   always_ff @(posedge clk) begin
     lookup_chan <= rec_chan;
-    {lookup_tag, lookup_ok} <= sample_entry[rec_chan][rec_index];
+    {lookup_tag, lookup_ok} <= sample_entry[{rec_chan, rec_index}];
   end
 
   // Latch the stamp of the channel
@@ -103,8 +103,12 @@ module stamp_store (
       stamp_value <= '0;
       stamp_ok <= '0;
     end else if (lookup_valid) begin
-      stamp_value[lookup_chan*64 +: 64] <= snapshot_table[lookup_tag];
-      stamp_ok[lookup_chan] <= lookup_ok;
+      for (int c = 0; c < 4; c++) begin
+        if (lookup_chan == 2'(c)) begin
+          stamp_value[64*c +: 64] <= snapshot_table[lookup_tag];
+          stamp_ok[c] <= lookup_ok;
+        end
+      end
     end
   end
 
