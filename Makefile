@@ -1,0 +1,132 @@
+# Sussexite-FSYNC: implementation flow of the flat block fsync (ASAP7).
+#
+#   make synth            synthesis at SS                      -> build/flow/synth/fsync.v
+#   make floorplan        outline, rows, tracks                -> build/flow/floorplan/
+#   make macros           macros from the data flow, halos,
+#                         taps, channel blockages             -> build/flow/macros/
+#   make pins             pin placement by side                -> build/flow/pins/
+#   make pdn              power grid                           -> build/flow/pdn/
+#   make scan             scan flop swap                       -> build/flow/scan/
+#   make place            global placement, chain stitching,
+#                         and the checks after placement       -> build/flow/place/
+#   make check-floorplan  the floorplan and scan targets on the placed design
+#   make check-floorplan-broken   the same check must reject a broken copy
+#   make early-def        build/flow/place/placed.def, for
+#                         `signoff run signoff/fsync.toml --early build/flow/place/placed.def`
+#   make clean-flow       remove build/flow (not the stub)
+#
+# Each stage saves a database and a DEF in build/flow/<stage>/ and the next
+# stage starts from the saved one. THREADS pins the thread count of every
+# tool (default 8).
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+ROOT         := $(abspath .)
+TOP          ?= fsync
+THREADS      ?= 8
+BUILD        ?= $(ROOT)/build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPER_DIR ?= /opt/signoff
+DESIGN_JSON  ?= $(ROOT)/design.json
+
+# RTL from design.json ("files", "inc"); override RTL_FILES to run on a stand-in.
+RTL_FILES    ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INC      ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+
+FUNC_SDC     := $(ROOT)/constraints/func.sdc
+SHIFT_SDC    := $(ROOT)/constraints/shift.sdc
+FLOW_TCL     := $(wildcard $(ROOT)/flow/*.tcl)
+
+include $(ROOT)/tools/tools.mk
+
+export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC
+export FLOW_ROOT := $(ROOT)
+export FLOW_BUILD := $(BUILD)
+export FUNC_SDC SHIFT_SDC
+
+.PHONY: all synth floorplan macros pins pdn scan place check-floorplan check-floorplan-broken early-def clean-flow
+all: place
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NET)
+
+$(SYNTH_NET): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) | check-rtl
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+.PHONY: check-rtl
+check-rtl:
+	@if [ -z "$(strip $(RTL_FILES))" ]; then \
+	  echo "No RTL: $(DESIGN_JSON) is missing or lists no files (set RTL_FILES to run a stand-in)"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Place and route stages: flow/<stage>.tcl reads build/flow/<previous>/ and
+# writes build/flow/<stage>/$(TOP).odb and .def.
+# ---------------------------------------------------------------------------
+# $(call stage,name,input files)
+define stage
+$(BUILD)/$(1)/$(TOP).odb: $(2) $(FLOW_TCL) $(FUNC_SDC)
+	@mkdir -p $(BUILD)/$(1)
+	$(PNR_RUN) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NET)))
+$(eval $(call stage,macros,$(BUILD)/floorplan/$(TOP).odb))
+$(eval $(call stage,pins,$(BUILD)/macros/$(TOP).odb))
+$(eval $(call stage,pdn,$(BUILD)/pins/$(TOP).odb))
+$(eval $(call stage,scan,$(BUILD)/pdn/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/scan/$(TOP).odb))
+
+# The checks after placement stop `make place` on a fault; the database
+# stays for a look, and only the stamp is missing.
+PLACE_OK     := $(BUILD)/place/checks.ok
+place: $(PLACE_OK)
+$(PLACE_OK): $(BUILD)/place/$(TOP).odb $(SHIFT_SDC) $(FLOW_TCL)
+	rm -f $@
+	CHECK_MODE=func  $(PNR_RUN) $(ROOT)/flow/verify.tcl 2>&1 | tee $(BUILD)/place/verify.func.log
+	CHECK_MODE=shift $(PNR_RUN) $(ROOT)/flow/verify.tcl 2>&1 | tee $(BUILD)/place/verify.shift.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks and hand-off
+# ---------------------------------------------------------------------------
+PLACED_DEF   := $(BUILD)/place/$(TOP).def
+
+check-floorplan: $(PLACE_OK)
+	$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
+
+# The check must fail on a bad layout: a copy of the placed DEF with the
+# west delay column unmirrored and a history bank turned by 90 degrees.
+BROKEN_DEF   := $(BUILD)/broken/$(TOP).def
+check-floorplan-broken: $(PLACE_OK)
+	@mkdir -p $(BUILD)/broken
+	sed -E -e '0,/(fakeram7_256x32 \+ FIXED \( [0-9]+ [0-9]+ \) )FN /s//\1N /' \
+	       -e '0,/(fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \) )N /s//\1W /' \
+	       $(PLACED_DEF) > $(BROKEN_DEF)
+	@if PLACED_DEF=$(BROKEN_DEF) $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl > $(BUILD)/broken/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a broken layout"; exit 1; fi
+	@grep -E '^FAIL|check_floorplan:' $(BUILD)/broken/check_floorplan.log
+	@echo "check_floorplan rejects the broken copy, as it should"
+
+# The placed DEF, for the early sign-off of constraints and taps:
+#   signoff run signoff/fsync.toml --early build/flow/place/placed.def
+EARLY_DEF    := $(BUILD)/place/placed.def
+early-def: $(EARLY_DEF)
+$(EARLY_DEF): $(PLACE_OK)
+	cp $(PLACED_DEF) $@
+	@echo "placed DEF: $@"
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken)

@@ -1,0 +1,37 @@
+# Stage place: global placement, scan chains stitched by location, and a
+# second (incremental) global placement with the chains in. verify.tcl then
+# runs the checks that stop the flow.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stitch.tcl]
+flow::begin place
+flow::load_stage scan
+set dir [flow::stage_dir place]
+
+# ---- first placement, chains, second placement ----
+global_placement -timing_driven -density $cfg::place_density
+flow::stitch_chains $dir/scan_chains.txt
+global_placement -incremental -timing_driven -density $cfg::place_density
+
+# ---- timing at the slow corner, placement parasitics, ideal clocks ----
+estimate_parasitics -placement
+report_checks -corner ss -path_delay max -group_path_count 3 -format end > $dir/timing_ss.rpt
+report_checks -corner ss -path_delay max > $dir/worst_path_ss.rpt
+# worst and total negative setup slack at ss (ps)
+if {[catch {
+    set scene [sta::find_scene ss]
+    set wns [sta::worst_slack_scene $scene max]
+    set tns [sta::total_negative_slack_scene_cmd $scene max]
+}]} {
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+}
+set fh [open $dir/timing.txt w]
+puts $fh "wns_ss [sta::format_time $wns 2]"
+puts $fh "tns_ss [sta::format_time $tns 2]"
+close $fh
+flow::note "setup at ss after placement: WNS [sta::format_time $wns 2], TNS [sta::format_time $tns 2] (ps)"
+report_wns
+report_tns
+
+flow::save place
