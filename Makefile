@@ -32,7 +32,7 @@ TOP          ?= fsync
 THREADS      ?= 8
 BUILD        ?= $(ROOT)/build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SDC_HELPER_DIR ?= /opt/signoff
+SDC_HELPER_DIR ?= $(shell dirname "$$(dirname "$$(readlink -f "$$(command -v signoff)")")")
 DESIGN_JSON  ?= $(ROOT)/design.json
 
 # RTL from design.json ("files", "inc"); override RTL_FILES to run on a stand-in.

@@ -60,7 +60,10 @@ set_timing_derate -cell_delay -late 1.10 $typical_only
 
 # Port budgets count from the mean clock arrival at the registers (before the
 # clock tree this is the clock itself).
-source /opt/signoff/sdc.tcl
+# Load the sign-off port-budget helper unless the session has it already
+if {[info commands at_mean_arrival] eq ""} {
+    source [file join $::env(SDC_HELPER_DIR) sdc.tcl]
+}
 
 # ---------------------------------------------------------------------------
 # 4. core_clk ports. Samples arrive 360 ps after core_clk; samples out and

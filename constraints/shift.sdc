@@ -49,7 +49,10 @@ set typical_only [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -early 0.90 $typical_only
 set_timing_derate -cell_delay -late 1.10 $typical_only
 
-source /opt/signoff/sdc.tcl
+# Load the sign-off port-budget helper unless the session has it already
+if {[info commands at_mean_arrival] eq ""} {
+    source [file join $::env(SDC_HELPER_DIR) sdc.tcl]
+}
 
 # ---------------------------------------------------------------------------
 # 4. Scan ports. The tester drives scan_in and samples scan_out on scan_clk.
