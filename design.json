@@ -90,7 +90,8 @@
       "+test=adjacent",
       "+test=expiry",
       "+test=lists",
-      "+test=lost"
+      "+test=lost",
+      "+test=drift"
     ]
   },
   "spec": "doc/specification.rst",

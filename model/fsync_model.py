@@ -406,8 +406,10 @@ def run_channel(chan, i, q, settings):
 # station time stamps
 
 SNAPSHOT_NS = 40.0
+SNAPSHOT_EDGES = 4
 INVALID_WITHIN = 10
 SYNC_CYCLES = 3
+STALE_CYCLES = 64
 
 
 def stamp_tolerance_ns(period_ns):
@@ -419,12 +421,13 @@ def stamp_tolerance_ns(period_ns):
     return SNAPSHOT_NS + (4 + SYNC_CYCLES) * period_ns
 
 
-def stamp_validity(t_accept, period_ns, time_edge_ns, release_edge, resets):
+def stamp_validity(t_accept, period_ns, time_edge_ns, release_edge, resets, stops=()):
     """1 if the stamp of a sample accepted at t_accept must be valid, 0 if it must not, else None.
 
     time_edge_ns(j) is the time of station time edge j, release_edge the edge that first
     saw the time reset pin high after power-up, and resets holds (low, high) pairs of the
-    edges that first saw the pin low and high again.
+    edges that first saw the pin low and high again. stops holds (first, last) pairs of
+    the edges that time_clk leaves out while it is held still.
     """
     must = 1 if t_accept >= time_edge_ns(release_edge + 7) + 7 * period_ns else None
     for low, high in resets:
@@ -432,9 +435,31 @@ def stamp_validity(t_accept, period_ns, time_edge_ns, release_edge, resets):
             must = None
         if time_edge_ns(low + 3) + INVALID_WITHIN * period_ns <= t_accept <= time_edge_ns(high + 3):
             must = 0
+
+    # The last snapshot before a stop is at one of its last four edges, and the first
+    # after it at one of the first four.
+    settle = SNAPSHOT_EDGES + SYNC_CYCLES
+    for first, last in stops:
+        stale_from = time_edge_ns(first - SNAPSHOT_EDGES) + \
+            (STALE_CYCLES - SNAPSHOT_EDGES) * period_ns
+        if stale_from < t_accept < time_edge_ns(last + SNAPSHOT_EDGES) + settle * period_ns:
+            must = None
+        stale = time_edge_ns(first - 1) + (STALE_CYCLES + INVALID_WITHIN) * period_ns
+        if stale <= t_accept <= time_edge_ns(last + 1):
+            must = 0
     return must
 
 
-def stamp_value_ok(t_accept, t_snapshot, period_ns):
+def stamp_reference(t_accept, time_edge_ns, stops=()):
+    """The time from which a valid stamp's snapshot may lag: the acceptance, or the last
+    edge before a stop that the acceptance falls in."""
+    for first, last in stops:
+        if time_edge_ns(first - 1) < t_accept < time_edge_ns(last + 1):
+            return time_edge_ns(first - 1)
+    return t_accept
+
+
+def stamp_value_ok(t_accept, t_snapshot, period_ns, time_edge_ns=None, stops=()):
     """A valid stamp holds a snapshot taken before the acceptance and not too long before."""
-    return t_accept - stamp_tolerance_ns(period_ns) <= t_snapshot <= t_accept
+    reference = stamp_reference(t_accept, time_edge_ns, stops) if stops else t_accept
+    return reference - stamp_tolerance_ns(period_ns) <= t_snapshot <= t_accept

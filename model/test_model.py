@@ -229,6 +229,28 @@ def test_stamp_rule():
     assert not fm.stamp_value_ok(1000.0, 1000.5, period)
 
 
+def test_stamp_stop_rule():
+    period = 0.909
+
+    def edge(j):
+        return 7.9 + 10.0 * (j - 1)
+
+    # time_clk held still over edges 100 to 299
+    stops = [(100, 299)]
+    assert fm.stamp_validity(edge(96) + 50 * period, period, edge, 3, [], stops) == 1
+    assert fm.stamp_validity(edge(99) + 60 * period, period, edge, 3, [], stops) is None
+    assert fm.stamp_validity(edge(99) + 74 * period, period, edge, 3, [], stops) == 0
+    assert fm.stamp_validity(edge(300), period, edge, 3, [], stops) == 0
+    assert fm.stamp_validity(edge(302), period, edge, 3, [], stops) is None
+    assert fm.stamp_validity(edge(304) + 7 * period, period, edge, 3, [], stops) == 1
+
+    # a stamp taken just after the stop began may hold the last snapshot before it
+    t_accept = edge(99) + 50 * period
+    assert fm.stamp_value_ok(t_accept, edge(96), period, edge, stops)
+    assert not fm.stamp_value_ok(t_accept, edge(96), period)
+    assert not fm.stamp_value_ok(t_accept, edge(94), period, edge, stops)
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

@@ -5,10 +5,10 @@ module fsync_tb;
 
   localparam int DELAY = 4096;
   localparam int LATENCY_LIMIT = 400;
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_OPS = 1024;
   localparam int MAX_WORDS = 1024;
-  localparam int MAX_EXPECT = 512;
+  localparam int MAX_EXPECT = 1024;
   localparam int MAX_WINDOWS = 128;
   localparam int MAX_RESETS = 64;
   localparam int SB_SIZE = 2048;
@@ -99,6 +99,9 @@ module fsync_tb;
   logic [71:0]  windows   [0:MAX_WINDOWS-1];
 
   int n_beats, n_ops, n_resets, n_expect, n_windows, end_edge;
+  int time_stop_first[0:MAX_RESETS-1];
+  int time_stop_last [0:MAX_RESETS-1];
+  int n_time_stops = 0;
   int core_release, ring_release, time_release;
   bit figures;
   int sustained_first, sustained_last;
@@ -161,6 +164,16 @@ module fsync_tb;
     end
     $display("BENCH case %s: %0d beats, %0d ring operations, %0d resets, %0d estimates, end at edge %0d, core period %0.3f ns",
              test_name, n_beats, n_ops, n_resets, n_expect, end_edge, period_ns);
+
+    // time_clk stops, as the first and last edge left out
+    for (int k = 0; k < n_resets; k++) begin
+      if (resets[k][67:64] != 4'h3) continue;
+      time_stop_first[n_time_stops] = time_slot_after(resets[k][63:32]);
+      time_stop_last[n_time_stops] = time_stop_first[n_time_stops] + int'(resets[k][31:0]) - 1;
+      $display("BENCH time_clk held still from time edge %0d to %0d",
+               time_stop_first[n_time_stops], time_stop_last[n_time_stops]);
+      n_time_stops++;
+    end
     loaded = 1'b1;
   end
 
@@ -191,12 +204,25 @@ module fsync_tb;
     end
   end
 
+  function automatic bit time_stopped(input int j);
+    for (int k = 0; k < n_time_stops; k++)
+      if (j >= time_stop_first[k] && j <= time_stop_last[k]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The station time grid runs on while time_clk is held still, so edge numbers and
+  // values keep their times.
+  event time_fall;
+
   initial begin
     #(TIME_FIRST);
     forever begin
-      time_clk = 1'b1;
+      time_edge++;
+      if (!time_stopped(time_edge)) time_clk = 1'b1;
       #(TIME_HALF);
       time_clk = 1'b0;
+      time_in_value <= station_value(time_edge + 1);
+      -> time_fall;
       #(TIME_HALF);
     end
   end
@@ -205,7 +231,6 @@ module fsync_tb;
 
   always @(posedge core_clk) core_edge++;
   always @(posedge ring_clk) ring_edge++;
-  always @(posedge time_clk) time_edge++;
 
   function automatic real time_edge_time(input longint j);
     return TIME_FIRST + 2.0 * TIME_HALF * real'(j - 1);
@@ -237,10 +262,8 @@ module fsync_tb;
 
   initial time_in_value = station_value(1);
 
-  always @(negedge time_clk) time_in_value <= station_value(time_edge + 1);
-
   task automatic time_at(input int j);
-    while (!(time_clk == 1'b0 && time_edge + 1 == j)) @(negedge time_clk);
+    while (!(time_clk == 1'b0 && time_edge + 1 == j)) @(time_fall);
   endtask
 
   // first time slot after a core edge
@@ -734,7 +757,7 @@ module fsync_tb;
     if (must == 1 && v[c] !== 1'b1)
       fail($sformatf("stamp of channel %0d (beat %0d at %0.1f ns) is not valid", c, beat, t_a));
     if (must == 0 && v[c] !== 1'b0)
-      fail($sformatf("stamp of channel %0d (beat %0d at %0.1f ns) is valid during a station time reset",
+      fail($sformatf("stamp of channel %0d (beat %0d at %0.1f ns) is valid while the station time must be invalid",
                      c, beat, t_a));
     if (v[c] === 1'b1) check_stamp_value(c, beat, t_a, stamp);
     $display("BENCH %0.1f ns: stamp of channel %0d for beat %0d: valid %0d, %016h (%s)",
@@ -754,23 +777,45 @@ module fsync_tb;
           t_a <= time_edge_time(time_high[k] + 3))
         must = 0;
     end
+
+    // The core drops a snapshot 64 cycles after it came, and the last one before a stop
+    // is at one of its last four edges.
+    for (int k = 0; k < n_time_stops; k++) begin
+      if (t_a > time_edge_time(time_stop_first[k] - 4) + 60.0 * period_ns &&
+          t_a < time_edge_time(time_stop_last[k] + 4) + 7.0 * period_ns)
+        must = 2;
+      if (t_a >= time_edge_time(time_stop_first[k] - 1) + 74.0 * period_ns &&
+          t_a <= time_edge_time(time_stop_last[k] + 1))
+        must = 0;
+    end
     return must;
+  endfunction
+
+  // During a stop the newest snapshot is older than the acceptance, so the lag counts
+  // from the last edge before the stop.
+  function automatic real stamp_reference(input real t_a);
+    for (int k = 0; k < n_time_stops; k++)
+      if (t_a > time_edge_time(time_stop_first[k] - 1) && t_a < time_edge_time(time_stop_last[k] + 1))
+        return time_edge_time(time_stop_first[k] - 1);
+    return t_a;
   endfunction
 
   task automatic check_stamp_value(input int c, input int beat, input real t_a,
                                    input logic [63:0] stamp);
     int unsigned j;
     real t_j;
+    real t_ref;
     j = stamp[31:0] - 32'h1000_0000;
     if (stamp[63:32] !== (j ^ 32'hC3A5_96E1)) begin
       fail($sformatf("stamp of channel %0d is %016h, not a station time value", c, stamp));
       return;
     end
     t_j = time_edge_time(j);
-    if (t_a - t_j > stamp_lag_max) stamp_lag_max = t_a - t_j;
-    if (t_j > t_a || t_j < t_a - stamp_tolerance_ns)
-      fail($sformatf("stamp of channel %0d is the value of %0.1f ns, beat %0d entered at %0.1f ns (allowed %0.1f ns before it)",
-                     c, t_j, beat, t_a, stamp_tolerance_ns));
+    t_ref = stamp_reference(t_a);
+    if (t_ref - t_j > stamp_lag_max) stamp_lag_max = t_ref - t_j;
+    if (t_j > t_a || t_j < t_ref - stamp_tolerance_ns)
+      fail($sformatf("stamp of channel %0d is the value of %0.1f ns, beat %0d entered at %0.1f ns (allowed %0.1f ns before %0.1f ns)",
+                     c, t_j, beat, t_a, stamp_tolerance_ns, t_ref));
   endtask
 
   task automatic ring_check_read(input logic [127:0] op_word);

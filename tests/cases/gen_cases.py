@@ -176,6 +176,7 @@ class Case:
         self.ops = []
         self.core_resets = []
         self.time_resets = []
+        self.time_stops = []
         self.words = []
         self.noise = 3.0
         self.data_amp = 12.0
@@ -195,6 +196,15 @@ class Case:
         for k in range(count):
             self.beats.append((first_edge + 4 * k, (first_chan + k) % 4))
         return first_edge + 4 * count
+
+    def drifting(self, first_edge, count, every):
+        """Full rate with one idle cycle after every so many beats, so that each channel
+        moves by one cycle against any fixed rotation."""
+        edge = first_edge
+        for k in range(count):
+            self.beats.append((edge, k % 4))
+            edge += 5 if (k + 1) % every == 0 else 4
+        return edge
 
     def irregular(self, first_edge, last_edge, density, pauses=()):
         last_any = -100
@@ -259,6 +269,10 @@ class Case:
 
     def time_reset(self, edge, cycles):
         self.time_resets.append((int(edge), int(cycles)))
+
+    def time_stop(self, edge, cycles):
+        """Hold time_clk low for cycles of its period from the first slot after edge."""
+        self.time_stops.append((int(edge), int(cycles)))
 
     # frames
 
@@ -692,6 +706,14 @@ class Builder:
                 value |= state << (8 + 2 * chan)
         return value, mask
 
+    def time_stop_edges(self):
+        """First and last time edge that each stop leaves out."""
+        stops = []
+        for edge, cycles in self.case.time_stops:
+            first = time_edge_driven_after(core_edge_time(edge))
+            stops.append((first, first + cycles - 1))
+        return stops
+
     def station_time_line(self):
         case = self.case
         line = Timeline(0)
@@ -705,6 +727,21 @@ class Builder:
                 line.add(core_edge_after(t), core_edge_after(t) + 80, 0)
             t0 = time_edge_time(high + 3)
             t1 = time_edge_time(high + 8)
+            line.add(core_edge_after(t0), core_edge_after(t1) + 10, 1)
+
+        # a stop longer than the core's 64-cycle limit invalidates the station time
+        for first, last in self.time_stop_edges():
+            if last - first < 20:
+                raise CaseError(f"{case.name}: time_clk stop at edge {first} is too short")
+            if any(first - 10 <= high and last + 10 >= low for low, high in releases if low):
+                raise CaseError(f"{case.name}: time_clk stop at edge {first} meets a time reset")
+            stale_from = time_edge_time(first - fm.SNAPSHOT_EDGES) + \
+                (fm.STALE_CYCLES - fm.SNAPSHOT_EDGES) * PERIOD
+            stale = time_edge_time(first - 1) + (fm.STALE_CYCLES + fm.INVALID_WITHIN) * PERIOD
+            line.add(core_edge_after(stale_from), core_edge_after(stale) + 1, 0)
+            t0 = time_edge_time(last + 1)
+            settle = (fm.SNAPSHOT_EDGES + fm.SYNC_CYCLES) * PERIOD
+            t1 = time_edge_time(last + fm.SNAPSHOT_EDGES) + settle
             line.add(core_edge_after(t0), core_edge_after(t1) + 10, 1)
         return line
 
@@ -830,6 +867,9 @@ class Builder:
             resets.append(f"0{low:08x}{high:08x}")
         for edge, cycles in case.time_resets:
             resets.append(f"2{edge:08x}{cycles:08x}")
+        for edge, cycles in case.time_stops:
+            resets.append(f"3{edge:08x}{cycles:08x}")
+        reset_count = len(resets)
         resets = resets or ["f" + "0" * 16]
         (folder / "resets.hex").write_text(note + "\n".join(resets) + "\n")
 
@@ -846,7 +886,7 @@ class Builder:
         (folder / "windows.hex").write_text(note + "\n".join(windows) + "\n")
 
         sustained = case.sustained or (0, 0)
-        meta = [len(case.beats), len(case.ops), len(case.core_resets) + len(case.time_resets),
+        meta = [len(case.beats), len(case.ops), reset_count,
                 len(self.expected), len(self.windows), case.end_edge,
                 1 if case.figures else 0, sustained[0], sustained[1],
                 case.core_release, case.ring_release, case.time_release]
@@ -1193,16 +1233,16 @@ def case_ring_reset(book):
 
 
 def case_time_reset(book):
-    case = Case("time_reset", 606, "station time reset at both toggle phases")
+    case = Case("time_reset", 606, "station time reset at both toggle phases, time_clk stopped")
     pairs = [0, 3, 6, 9]
     regs = config_regs(sclf=0x0222, pilot_sel=pilot_sel(pairs))
-    count = 4 * 2180
+    count = 4 * 2450
     case.full_rate(100, count)
     case.auto_stamps = True
     ready = setup(case, book, pairs, regs)
     for chan in range(4):
         first = first_sample_after(case, chan, ready + 600) + 128 * chan
-        for k in range(3):
+        for k in range(4 if chan < 2 else 3):
             add_frame(case, book, chan, first + 512 * k, pairs[chan], 4 * chan - 7, chan + 1)
 
     # four resets a quarter of two snapshot periods apart in phase
@@ -1210,10 +1250,31 @@ def case_time_reset(book):
     for k, cycles in enumerate((290, 170, 233, 301)):
         case.time_reset(edge, cycles)
         case.read(edge + int((cycles * TIME_PERIOD - 300) / PERIOD), STATUS, note="invalid")
-        case.read(edge + int(cycles * TIME_PERIOD / PERIOD) + 1600, STATUS, note="valid again")
+        valid_again = case.read(edge + int(cycles * TIME_PERIOD / PERIOD) + 1600, STATUS,
+                                note="valid again")
         edge += int((cycles + 2 + 200 + 2 * k) * TIME_PERIOD / PERIOD)
+
+    # time_clk held still while pilot A of channel 3's third frame ends
+    stop_cycles = 250
+    stop = edge_of_sample(case, 3, case.frames[3][2].start + 255) - 1900
+    if stop < valid_again.edge + 40:
+        raise CaseError(f"time_reset: the stop at edge {stop} comes too soon after the resets")
+    case.time_stop(stop, stop_cycles)
+    case.read(stop + int((stop_cycles * TIME_PERIOD - 300) / PERIOD), STATUS, note="stopped")
+    case.read(stop + int(stop_cycles * TIME_PERIOD / PERIOD) + 1600, STATUS, note="running again")
+
+    def check(builder):
+        stops = builder.time_stop_edges()
+        for chan, frame, expect in ((2, 2, 1), (3, 2, 0), (0, 3, 1)):
+            records = [r for r in builder.estimates[chan] if not r.estimate.flywheel]
+            t_a = core_edge_time(case.beats[records[frame].beat_a][0])
+            must = fm.stamp_validity(t_a, PERIOD, time_edge_time, 0, [], stops)
+            if must != expect:
+                raise CaseError(f"time_reset: channel {chan} frame {frame} stamp is {must} "
+                                "around the stop")
+    case.intent.append(check)
     for chan in range(4):
-        case.intent.append(expect_states(chan, [1, 2, 2], tail=[3]))
+        case.intent.append(expect_states(chan, [1, 2, 2, 2] if chan < 2 else [1, 2, 2], tail=[3]))
     return case
 
 
@@ -1479,6 +1540,130 @@ def case_lost(book):
     return case
 
 
+def case_drift(book):
+    case = Case("drift", 1212, "channels at the full rate drifting against the slot rotation")
+    pairs = [4, 9, 14, 3]
+    regs = config_regs(frame_len=16384, thr_search=0x0001, thr_lock=0x0001, sclf=0x0F07,
+                       pilot_sel=pilot_sel(pairs))
+    noisy = 1200
+    slots = 72
+    spacing = 132
+    count = 4 * (noisy + spacing * slots + 3400)
+    case.drifting(100, count, 68)
+    case.noise = 2.0
+    case.data_amp = 0.0
+    case.auto_stamps = True
+
+    # Channel counts start apart, so that no two channels take the same index together.
+    skip = {1: 9, 2: 22, 3: 37}
+    for chan, number in skip.items():
+        drop = set([b for b in case.beats if b[1] == chan][:number])
+        case.beats = [b for b in case.beats if b not in drop]
+    edges = {chan: [e for e, c in case.beats if c == chan] for chan in range(4)}
+
+    ready = setup(case, book, pairs, regs)
+    first = {chan: first_sample_after(case, chan, ready + 600) for chan in range(4)}
+    for chan in range(4):
+        case.mute[chan].append((0, first[chan]))
+
+    # noise at noise-level thresholds, then silence while the thresholds rise
+    quiet = {chan: first[chan] + noisy for chan in range(4)}
+    for chan in range(4):
+        case.mute[chan].append((quiet[chan], quiet[chan] + 400))
+    raised = edge_of_sample(case, 0, quiet[0] + 300)
+    case.write(raised, THR_SEARCH, 0x0700, note="pairs above noise only")
+    case.write(raised, THR_LOCK, 0x0700)
+
+    # Strong pairs out of each other's window give one check estimate each, and their
+    # stamps are read. Pilot A ends on the last sample of a group, in a lane whose
+    # rotation phases this widens, until every lane has met every phase. That sample is
+    # still the newest one when the channel's slot reads it. Each pair counts only for
+    # the middle twelve of the 16 phases that place its sample just before the slot, so
+    # that every phase is met with a margin. Later pairs end on the tag entries used
+    # least so far.
+    # The pairs of slots 9 and 11 lie between the search thresholds with and without
+    # bit 14, then bit 15, and must not be declared.
+    level = 10000
+    thresholds = {8: 0x4700, 10: 0x8700, 12: 0x0700}
+    refused = (9, 11)
+    lanes = (3, 7, 11, 15)
+    declared = {chan: [] for chan in range(4)}
+    covered = {chan: {lane: set() for lane in lanes} for chan in range(4)}
+    used = {chan: [0] * 64 for chan in range(4)}
+    grid = {chan: quiet[chan] + 420 + 255 + 31 * chan for chan in range(4)}
+    for slot in range(slots):
+        if slot in thresholds:
+            case.write(edge_of_sample(case, 0, grid[0] + spacing * slot + 50), THR_SEARCH,
+                       thresholds[slot], note="search threshold")
+            continue
+        for chan in range(4):
+            low = grid[chan] + spacing * slot
+            window = range(low, low + 16)
+            choices = []
+            for lane in lanes:
+                n = next(k for k in window if k % 16 == lane)
+                if edges[chan][n + 1] - edges[chan][n] != 16:
+                    continue
+                phases = {(edges[chan][n] + j) % 64 for j in range(3, 15)}
+                gain = len(phases - covered[chan][lane])
+                choices.append((-gain, len(covered[chan][lane]), lane, n, phases))
+            best = min(choices)
+            if best[0] < 0 and slot not in refused:
+                _, _, lane, n_a, phases = best
+                covered[chan][lane] |= phases
+            else:
+                n_a = min((used[chan][k % 64], k) for k in window if k % 4 != 3)[1]
+            delay = (7 * slot + 11 * chan) % 61 - 30
+            add_frame(case, book, chan, n_a - 255, pairs[chan], delay, 0, level=level)
+            if slot not in refused:
+                declared[chan].append(n_a)
+                used[chan][n_a % 64] += 1
+
+    # lock, then pairs in window below the lock threshold with bit 14 and then bit 15 set
+    locked = {chan: grid[chan] + spacing * (slots - 1) + 350 for chan in range(4)}
+    change = edge_of_sample(case, 0, locked[0] - 150)
+    case.write(change, FRAME_LEN, 512, note="lock on one pair")
+    case.write(change, SCLF, 0x0F31)
+    plan = [0x0700, 0x4700, 0x8700, 0x0700]
+    for k, threshold in enumerate(plan):
+        if k > 0:
+            case.write(edge_of_sample(case, 0, locked[0] + 512 * k), THR_LOCK, threshold,
+                       note="lock threshold")
+        for chan in range(4):
+            add_frame(case, book, chan, locked[chan] + 512 * k, pairs[chan], 9 - 6 * chan,
+                      chan, level=level)
+
+    def check(builder):
+        for chan in range(4):
+            records = builder.estimates[chan]
+            noise = [r for r in records if r.estimate.count_n < quiet[chan]]
+            if len(noise) < 20:
+                raise CaseError(f"drift: channel {chan} has {len(noise)} estimates in noise")
+            strong = [r.estimate.count_a for r in records
+                      if quiet[chan] + 400 < r.estimate.count_n < locked[chan]]
+            if strong != declared[chan]:
+                missing = sorted(set(declared[chan]) - set(strong))
+                extra = sorted(set(strong) - set(declared[chan]))
+                raise CaseError(f"drift: channel {chan} pairs miss {missing} and add {extra}")
+            tail = [r.estimate.state for r in records if r.estimate.count_n >= locked[chan]]
+            if tail != [2, 3, 3, 2]:
+                raise CaseError(f"drift: channel {chan} lock states {tail}")
+            gaps = [64 - len(covered[chan][lane]) for lane in lanes]
+            if max(gaps) > 0:
+                raise CaseError(f"drift: channel {chan} leaves {gaps} phases of lanes {lanes}")
+
+        # every channel meets every cycle of the rotation with every sample lane
+        for chan in range(4):
+            seen = set()
+            for k in range(len(edges[chan]) - 1):
+                if edges[chan][k + 1] - edges[chan][k] == 16:
+                    seen.add((edges[chan][k] % 64, k % 16))
+            if len(seen) < 64 * 16:
+                raise CaseError(f"drift: channel {chan} meets {len(seen)} phases and lanes")
+    case.intent.append(check)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1491,6 +1676,7 @@ CASES = {
     "expiry": case_expiry,
     "lists": case_lists,
     "lost": case_lost,
+    "drift": case_drift,
 }
 
 
