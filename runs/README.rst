@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
+standard-cell area in um2. The records beside this page give the cause and
+the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - 1fc7735
+     - synthesis
+     - -336 (before repair)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 12,709
+     - r01_first_synthesis.rst
+   * - 2
+     - 1201031
+     - global placement
+     - +21.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 14,976
+     - r02_first_placement.rst
+   * - 3
+     - a5b23ce
+     - global placement
+     - +23.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 14,976
+     - r02_first_placement.rst
