@@ -408,6 +408,8 @@ discards an incomplete packet, and other nodes forward what they received.
 
 A node whose header has a hop count above 0 forwards the packet with the hop
 count one lower. The node that receives a hop count of 0 is the addressee.
+A read response is forwarded unchanged whatever its hop count, and the
+addressee sends it with hop count 0.
 ``fsync`` holds one node. Each beat leaves two ring_clk cycles after it
 arrived, so the order and spacing of forwarded beats are kept. A packet
 addressed to this node and not forwarded leaves ``ring_out_valid`` low for

@@ -132,7 +132,11 @@ that hold samples 4\ *m* - 255 + 16\ *s* to 4\ *m* - 237 + 16\ *s*. That first
 sample lies at offset 1, 5, 9 or 13 of the lower word, so the window always
 lies in the two words of one read, one from each bank. Otherwise the slot is
 idle and nothing is read. While ``run`` is 0 the next group follows the
-written samples, so groups that complete meanwhile are skipped.
+written samples, so groups that complete meanwhile are skipped. A slot that
+began with ``run`` = 1 finishes its 16 reads, so the template memory is read
+for up to 17 cycles after ``run`` falls. A template write cannot reach the
+core that soon, because the transfer that clears ``run`` and the next one
+take more than 40 core cycles between them.
 
 A channel gains at most four samples between two slot starts, and a sample
 that arrives during the channel's own slot is written as soon as the slot
@@ -293,8 +297,11 @@ the configuration-loaded bit clear, and the ring then sends the
 configuration.
 
 Station time crosses as a held 64-bit snapshot with a valid bit and a toggle.
-The time side loads the snapshot and flips the toggle every fourth time_clk
-cycle, and its reset clears snapshot, valid bit and toggle at one edge. The
+The time side loads the snapshot from ``time_in_value`` and flips the toggle
+every fourth time_clk cycle. Its reset clears snapshot and valid bit at the
+first edge and flips the toggle there if the snapshot was valid, so that the
+core takes the invalid snapshot at once instead of after its 64-cycle
+timeout. Later reset edges clear the toggle. The
 core takes the snapshot three core cycles after it sees the toggle change,
 long before the next change 40 ns later. During a core reset the core
 follows the toggle without taking a snapshot, so a toggle that changed
