@@ -363,6 +363,16 @@ macros, over the core area. The flow derives it from the synthesized netlist,
 and the run records give the figures of each run. The outline is frozen at
 RTL freeze.
 
+At commit a5b23ce synthesis gave 13,099 um2 of standard cells, so the core
+is (13,099 + 16,381) / 0.54 = 54,590 um2, rounded to the placement grid as
+295.92 x 184.95 um (53.86%). A history tile of two 33.25 um banks and their
+shared pin channel is 94.0 um wide, so two tiles and the channel between
+them fill 200 um of the 296 um length, about the planned 65%. Two tiles of
+46.8 um on the long edges leave a middle band of 91.3 um for the array, and
+the delay columns, 2 x 42.0 um each, fit the 185 um height with room for the
+pin channel's halos. The scan swap and placement buffers raise the
+utilisation to about 57%, which the outline does not follow.
+
 Data flows west to east, and so does the floorplan.
 
 * History tiles lie along the north edge (channels 0 and 1) and the south
