@@ -77,7 +77,7 @@ foreach dir [env_or RTL_INC {}] { lappend rtl_args -include $dir }
 read_rtl {*}$rtl_args {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $effort
+synthesize -effort $effort -stages $out_dir/stages
 
 # ---- results ----
 report_results

@@ -23,3 +23,7 @@ PNR_RUN         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # ---- timing and geometry checks that read DEF (OpenROAD itself) ----
 OPENROAD_RUN    = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ---- equivalence ----
+# One call proves one netlist against the RTL: tools/equivalence.sh NETLIST OUT_DIR.
+EQUIV_RUN       = SYNTH_STAGES=$(SYNTH_DIR)/stages $(ROOT)/tools/equivalence.sh
