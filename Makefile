@@ -38,6 +38,20 @@ DESIGN_JSON  ?= $(ROOT)/design.json
 # RTL from design.json ("files", "inc"); override RTL_FILES to run on a stand-in.
 RTL_FILES    ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INC      ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+CLOCK_PORTS  ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(c["port"] for c in d["clocks"]))' $(DESIGN_JSON) 2>/dev/null)
+MACROS       ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["macros"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# Expand the queries once. As exported recursive variables they would run
+# again for every command, and each run exports the others in turn.
+SDC_HELPER_DIR := $(SDC_HELPER_DIR)
+RTL_FILES    := $(RTL_FILES)
+RTL_INC      := $(RTL_INC)
+CLOCK_PORTS  := $(CLOCK_PORTS)
+MACROS       := $(MACROS)
+
+# Functional mode for the equivalence check; the scan outputs are not compared.
+FUNC_HOLD    := scan_en=0 test_mode=0
+SCAN_OUTPUTS := scan_out
 
 FUNC_SDC     := $(ROOT)/constraints/func.sdc
 SHIFT_SDC    := $(ROOT)/constraints/shift.sdc
@@ -45,12 +59,13 @@ FLOW_TCL     := $(wildcard $(ROOT)/flow/*.tcl)
 
 include $(ROOT)/tools/tools.mk
 
-export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC
+export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC CLOCK_PORTS MACROS FUNC_HOLD SCAN_OUTPUTS
 export FLOW_ROOT := $(ROOT)
 export FLOW_BUILD := $(BUILD)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan macros pins pdn scan place check-floorplan check-floorplan-broken early-def clean-flow
+.PHONY: all synth floorplan macros pins pdn scan place check-floorplan check-floorplan-broken \
+        equivalence equivalence-broken early-def clean-flow
 all: place
 
 # ---------------------------------------------------------------------------
@@ -119,6 +134,23 @@ check-floorplan-broken: $(PLACE_OK)
 	  echo "check_floorplan passed a broken layout"; exit 1; fi
 	@grep -E '^FAIL|check_floorplan:' $(BUILD)/broken/check_floorplan.log
 	@echo "check_floorplan rejects the broken copy, as it should"
+
+PLACED_NET   := $(BUILD)/place/$(TOP).v
+
+equivalence: $(PLACE_OK)
+	$(EQUIV_RUN) $(PLACED_NET) $(BUILD)/equiv
+
+# The check must fail on a bad netlist: a copy of the placed one with the
+# first small inverter between two internal nets swapped for a buffer.
+BROKEN_NET   := $(BUILD)/broken/$(TOP).v
+equivalence-broken: $(PLACE_OK)
+	@mkdir -p $(BUILD)/broken
+	sed -E '0,/^ INVx1_ASAP7_75t_R( \S+ \(\.A\(_[0-9]+_\),)$$/s// BUFx2_ASAP7_75t_R\1/' $(PLACED_NET) > $(BROKEN_NET)
+	@if cmp -s $(PLACED_NET) $(BROKEN_NET); then echo "no inverter to swap in $(PLACED_NET)"; exit 1; fi
+	@diff $(PLACED_NET) $(BROKEN_NET) || true
+	@status=0; $(EQUIV_RUN) $(BROKEN_NET) $(BUILD)/broken/equiv || status=$$?; \
+	 if [ $$status -ne 1 ]; then echo "the equivalence check did not reject the broken netlist (exit $$status)"; exit 1; fi
+	@echo "the equivalence check rejects the broken copy, as it should"
 
 # The placed DEF, for the early sign-off of constraints and taps:
 #   signoff run signoff/fsync.toml --early build/flow/place/placed.def
