@@ -59,10 +59,12 @@ for port in $SCAN_OUTPUTS; do ref_args+=(--remove-port "$port"); done
 for dir in ${RTL_INC:-}; do ref_args+=(-I "$FLOW_ROOT/$dir"); done
 rtl=()
 for file in $RTL_FILES; do rtl+=("$FLOW_ROOT/$file"); done
-gatesyn ref "${ref_args[@]}" "${rtl[@]}" > in/ref.log 2>&1 \
+"${SYNTH_TOOL:-gatesyn}" ref "${ref_args[@]}" "${rtl[@]}" > in/ref.log 2>&1 \
     || { tail -20 in/ref.log; verdict "FAIL, the reference could not be written" 2; }
 
 # Copy the netlist without the scan outputs
+# The RTL ties scan_out low while the netlist drives it from the chains, so
+# the port leaves both designs and its nets stay as wires.
 note "copying $netlist without ports $SCAN_OUTPUTS"
 python3 - "$netlist" in/net.v "$TOP" $SCAN_OUTPUTS <<'EOF' || verdict "FAIL, the netlist copy could not be made" 2
 import re, sys
@@ -88,6 +90,9 @@ EOF
 cp -r "$stages" in/stages || verdict "FAIL, the stages could not be copied" 2
 
 # Write the job
+# Several clocks need control_rule off, which leaves glitches and clock
+# crossings unchecked. golden_x stays free, so the netlist must agree whatever
+# an x of the RTL holds.
 quote() { local item out=""; for item in "$@"; do out+="${out:+, }'$item'"; done; echo "$out"; }
 constants=""
 for hold in $FUNC_HOLD; do constants+="${constants:+, }${hold%%=*}: ${hold#*=}"; done
@@ -114,7 +119,7 @@ EOF
 # Run the proof
 note "proving $netlist against the RTL"
 start=$SECONDS
-eqcheck --config job.yaml 2>&1 | tee eqcheck.out | grep --line-buffered -E '^eqcheck:|Verdict:|Found difference'
+"${EQUIV_TOOL:-eqcheck}" --config job.yaml 2>&1 | tee eqcheck.out | grep --line-buffered -E '^eqcheck:|Verdict:|Found difference'
 status=${PIPESTATUS[0]}
 note "eqcheck ended with exit $status after $((SECONDS - start)) s"
 
@@ -124,6 +129,6 @@ note "eqcheck ended with exit $status after $((SECONDS - start)) s"
 case $status in
     0) verdict "PASS, $netlist equals the RTL" 0 ;;
     1) verdict "FAIL, $netlist differs from the RTL (see $work/eqcheck.log)" 1 ;;
-    2) verdict "FAIL, no answer within the budget (see $work/eqcheck.log)" 2 ;;
+    2) verdict "FAIL, no answer (see $work/eqcheck.log)" 2 ;;
     *) verdict "FAIL, eqcheck could not decide (exit $status, see $work/eqcheck.out)" 2 ;;
 esac

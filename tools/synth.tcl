@@ -1,24 +1,6 @@
-# Synthesis of the flat block for gatesyn, at the slow (SS) corner.
-#
-#   gatesyn tools/synth.tcl          (run by `make synth`; settings come from the environment)
-#
-# Environment (the Makefile exports all of these):
-#   TOP            top module
-#   RTL_FILES      the RTL, in design.json's order
-#   RTL_INC        include folders (may be empty)
-#   SYNTH_SDC      the functional constraints (constraints/func.sdc)
-#   SDC_HELPER_DIR folder of signoff's sdc.tcl, which the SDC sources
-#   SYNTH_DIR      output folder: $TOP.v, reports
-#   PLATFORM_DIR   the ASAP7 platform of the flow scripts
-#   THREADS        thread count
-#   SLVT_MAX_PCT   ceiling on the share of SLVT cells (default 32)
-#   SYNTH_EFFORT   gatesyn effort (default medium)
-#   SLVT_PRICE     leak_price figure that keeps SLVT off paths that don't need it
-#
-# Libraries: flops (and the clock gates and buffers that follow them) are LVT,
-# logic is RVT with SLVT where timing needs it. Each file is read once; the
-# first one gives the time unit (ps), the macros' Liberty (ns) comes last.
+# Synthesis of fsync
 
+# Take the settings from the environment
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -38,8 +20,10 @@ file mkdir $out_dir
 
 set_thread_count $threads
 
-# ---- libraries (SS) ----
-# LVT sequential first: it sets the time unit to ps and gives the flops.
+# Read the SS libraries
+# The LVT sequential library comes first because the first file sets the time
+# unit (ps) and it holds the flops. The macros' Liberty, in ns, comes last.
+# Logic is RVT, with SLVT where timing needs it.
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach vt {RVT SLVT} {
     foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
@@ -50,36 +34,40 @@ foreach vt {RVT SLVT} {
 }
 foreach macro $macros { read_liberty $lib_dir/$macro.lib }
 
+# Read the LEFs and wire RC
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R SL L} { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro $macros { read_lef $lef_dir/$macro.lef }
 source $platform/setRC.tcl
 
-# ---- cells not to use ----
-# The platform's list (the smallest drives and the scan and clock-gate cells,
-# which the flow places itself), DFFHQx4 (no scan twin: the flow swaps every
-# flop for SDFH after the floorplan), and flops or latches of any Vt but LVT.
+# Bar cells
+# Besides the platform's list, this bars DFFHQx4, which has no scan twin for
+# the flop swap after the floorplan, and flops or latches of any Vt but LVT.
 set_dont_use [list {*x1p*_ASAP7*} {*xp*_ASAP7*} {SDF*} {ICG*} {DFFHQx4*} {DFFLQx4*} \
     {DFF*_ASAP7_75t_R} {DFF*_ASAP7_75t_SL} {DHL*_ASAP7_75t_R} {DHL*_ASAP7_75t_SL} \
     {DLL*_ASAP7_75t_R} {DLL*_ASAP7_75t_SL}]
 
-# ---- rules that sign-off's register check relies on ----
+# Keep every register
+# Sign-off's register check pairs each flop with the RTL, so registers are
+# neither merged nor inverted.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# SLVT counts as this much larger than its RVT twin, so it goes only where
-# a path needs its speed.
+# Price SLVT above RVT
+# The price keeps SLVT off paths that do not need its speed.
 set_layout_estimate -figures [list leak_price $slvt_price]
 
-# ---- design ----
+# Read the design
 set rtl_args [list -top $top]
 foreach dir [env_or RTL_INC {}] { lappend rtl_args -include $dir }
 read_rtl {*}$rtl_args {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# Synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort $effort -stages $out_dir/stages
 
-# ---- results ----
+# Write the reports and the netlist
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
@@ -87,8 +75,9 @@ report_checks -path_count 20 > $out_dir/paths.rpt
 report_estimate > $out_dir/estimate.rpt
 write_netlist $out_dir/$top.v
 
-# Cell census by threshold flavour and kind, for the run record and the
-# SLVT ceiling. Instances of the written netlist are counted from the file.
+# Count the cells by flavour
+# The written netlist is counted from the file, for the run record and the
+# SLVT ceiling.
 set counts [dict create L 0 R 0 SL 0 macro 0 flops 0 other 0]
 set area 0.0
 set fh [open $out_dir/$top.v]
