@@ -1,32 +1,11 @@
-# Sussexite-FSYNC: implementation flow of the flat block fsync (ASAP7).
-#
-#   make synth            synthesis at SS                      -> build/flow/synth/fsync.v
-#   make floorplan        outline, rows, tracks                -> build/flow/floorplan/
-#   make macros           macros from the data flow, halos,
-#                         taps, channel blockages             -> build/flow/macros/
-#   make pins             pin placement by side                -> build/flow/pins/
-#   make pdn              power grid                           -> build/flow/pdn/
-#   make scan             scan flop swap                       -> build/flow/scan/
-#   make place            global placement, chain stitching,
-#                         and the checks after placement       -> build/flow/place/
-#   make check-floorplan  the floorplan and scan targets on the placed design
-#   make check-floorplan-broken   the same check must reject a broken copy
-#   make early-def        build/flow/place/placed.def, for
-#                         `signoff run signoff/fsync.toml --early build/flow/place/placed.def`
-#   make clean-flow       remove build/flow (not the stub)
-#
-# Each stage saves a database and a DEF in build/flow/<stage>/ and the next
-# stage starts from the saved one. THREADS pins the thread count of every
-# tool (default 8).
+# fsync implementation flow
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# ---------------------------------------------------------------------------
 # Settings
-# ---------------------------------------------------------------------------
 ROOT         := $(abspath .)
 TOP          ?= fsync
 THREADS      ?= 8
@@ -35,7 +14,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR ?= $(shell dirname "$$(dirname "$$(readlink -f "$$(command -v signoff)")")")
 DESIGN_JSON  ?= $(ROOT)/design.json
 
-# RTL from design.json ("files", "inc"); override RTL_FILES to run on a stand-in.
+# Read the design description
+# Set RTL_FILES on the command line to run a stand-in.
 RTL_FILES    ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INC      ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 CLOCK_PORTS  ?= $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(c["port"] for c in d["clocks"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -68,9 +48,7 @@ export FUNC_SDC SHIFT_SDC
         equivalence equivalence-broken early-def clean-flow
 all: place
 
-# ---------------------------------------------------------------------------
 # Synthesis
-# ---------------------------------------------------------------------------
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 
@@ -85,11 +63,9 @@ check-rtl:
 	@if [ -z "$(strip $(RTL_FILES))" ]; then \
 	  echo "No RTL: $(DESIGN_JSON) is missing or lists no files (set RTL_FILES to run a stand-in)"; exit 1; fi
 
-# ---------------------------------------------------------------------------
-# Place and route stages: flow/<stage>.tcl reads build/flow/<previous>/ and
-# writes build/flow/<stage>/$(TOP).odb and .def.
-# ---------------------------------------------------------------------------
-# $(call stage,name,input files)
+# Layout stages
+# Each stage starts from the database of the one before and saves its own
+# database and DEF in $(BUILD)/<stage>. Usage: $(call stage,name,inputs)
 define stage
 $(BUILD)/$(1)/$(TOP).odb: $(2) $(FLOW_TCL) $(FUNC_SDC)
 	@mkdir -p $(BUILD)/$(1)
@@ -104,8 +80,9 @@ $(eval $(call stage,pdn,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(TOP).odb))
 $(eval $(call stage,place,$(BUILD)/scan/$(TOP).odb))
 
-# The checks after placement stop `make place` on a fault; the database
-# stays for a look, and only the stamp is missing.
+# Check the placed design
+# A fault stops `make place` but keeps the database for a look. Only the
+# stamp is missing.
 PLACE_OK     := $(BUILD)/place/checks.ok
 place: $(PLACE_OK)
 $(PLACE_OK): $(BUILD)/place/$(TOP).odb $(SHIFT_SDC) $(FLOW_TCL)
@@ -114,9 +91,7 @@ $(PLACE_OK): $(BUILD)/place/$(TOP).odb $(SHIFT_SDC) $(FLOW_TCL)
 	CHECK_MODE=shift $(PNR_RUN) $(ROOT)/flow/verify.tcl 2>&1 | tee $(BUILD)/place/verify.shift.log
 	touch $@
 
-# ---------------------------------------------------------------------------
-# Checks and hand-off
-# ---------------------------------------------------------------------------
+# Floorplan check
 PLACED_DEF   := $(BUILD)/place/$(TOP).def
 
 check-floorplan: $(PLACE_OK)
@@ -135,6 +110,7 @@ check-floorplan-broken: $(PLACE_OK)
 	@grep -E '^FAIL|check_floorplan:' $(BUILD)/broken/check_floorplan.log
 	@echo "check_floorplan rejects the broken copy, as it should"
 
+# Equivalence check
 PLACED_NET   := $(BUILD)/place/$(TOP).v
 
 equivalence: $(PLACE_OK)
@@ -152,8 +128,8 @@ equivalence-broken: $(PLACE_OK)
 	 if [ $$status -ne 1 ]; then echo "the equivalence check did not reject the broken netlist (exit $$status)"; exit 1; fi
 	@echo "the equivalence check rejects the broken copy, as it should"
 
-# The placed DEF, for the early sign-off of constraints and taps:
-#   signoff run signoff/fsync.toml --early build/flow/place/placed.def
+# Hand the placed DEF to the early sign-off
+# signoff run signoff/fsync.toml --early build/flow/place/placed.def
 EARLY_DEF    := $(BUILD)/place/placed.def
 early-def: $(EARLY_DEF)
 $(EARLY_DEF): $(PLACE_OK)
@@ -161,4 +137,4 @@ $(EARLY_DEF): $(PLACE_OK)
 	@echo "placed DEF: $@"
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken)
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken equiv)

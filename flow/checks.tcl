@@ -1,8 +1,10 @@
-# Checks after global placement. Each returns a list of faults (empty when
-# clean); flow::verdict prints them and stops the run with exit 1 if any.
+# Checks after placement
 
-# Macros: inside the core, on the manufacturing grid, not turned by 90
-# degrees, fixed, and overlapping no other macro.
+# Each check returns its faults, and flow::verdict stops the run on any.
+
+# Check the macros
+# Every macro must be fixed, inside the core, on the manufacturing grid, not
+# turned by 90 degrees and clear of the others.
 proc flow::check_macros {} {
     set faults {}
     set tech [[ord::get_db] getTech]
@@ -33,8 +35,7 @@ proc flow::check_macros {} {
     return $faults
 }
 
-# Supplies: every power and ground pin on VDD or VSS, and both nets in one
-# piece from their pins.
+# Check the supplies
 proc flow::check_supplies {} {
     set faults {}
     set count 0
@@ -52,20 +53,20 @@ proc flow::check_supplies {} {
     }
     if {$count > 10} { lappend faults "... [expr {$count - 10}] more unconnected supply pins" }
     foreach net {VDD VSS} {
-        # cells are not legalised yet, so the grid is judged with the macros and rails (-floorplanning)
+        # Cells are not legalised yet, so the grid is judged with the macros and rails alone.
         if {[catch {check_power_grid -net $net -floorplanning} message]} { lappend faults "power grid of $net: $message" }
     }
     return $faults
 }
 
-# Object queries in the SDC that matched nothing (setup.tcl notes them).
+# List empty constraint queries
 proc flow::check_unmatched {mode} {
     lmap query $::flow::unmatched { format "%s constraints: %s matches nothing" $mode $query }
 }
 
-# Endpoints that the loaded constraints leave untimed, by name: those that
-# check_setup lists and that no timed path (a set_max_delay included)
-# reaches, so that their setup slack is infinite.
+# List untimed endpoints
+# An endpoint that check_setup lists still counts as timed when a path such
+# as a set_max_delay reaches it with a finite slack.
 proc flow::unconstrained_endpoints {file} {
     check_setup -verbose -unconstrained_endpoints > $file
     set fh [open $file]
@@ -87,6 +88,7 @@ proc flow::unconstrained_endpoints {file} {
     return [lsort -unique $names]
 }
 
+# Report faults and stop
 proc flow::verdict {what faults} {
     if {![llength $faults]} {
         flow::note "check $what: clean"

@@ -1,22 +1,14 @@
-# Stage floorplan: the outline from the synthesized netlist's area, rows and
-# routing tracks.
-#
-# Core area = (standard-cell area + macro area) / utilisation, as a
-# rectangle of aspect cfg::aspect (long side east-west); the areas are those
-# of the synthesized netlist's cells (LEF sizes). The height is snapped up to
-# whole rows and the width to whole sites on the M5 pitch, so the
-# utilisation comes out a little under the target, never over it. The core
-# sits cfg::core_margin inside the die, on the grid that rows and the M4
-# pitch share, so macros and their M4 pins can snap to both.
+# Floorplan stage
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin floorplan
 
+# Read the netlist
 set netlist [file join $flow::build synth $flow::top.v]
 if {![file exists $netlist]} { flow::fail "no synthesized netlist ($netlist); run make synth" }
 flow::load_netlist $netlist
 
-# ---- outline ----
+# Size the core
 lassign [flow::cell_areas] std_area macro_area
 if {abs($macro_area - $cfg::macro_area_expected) > 1.0} {
     flow::fail "macro area [format %.1f $macro_area] um2, the specification has $cfg::macro_area_expected"
@@ -24,7 +16,9 @@ if {abs($macro_area - $cfg::macro_area_expected) > 1.0} {
 set core_target [expr {($std_area + $macro_area) / $cfg::utilisation}]
 set height [expr {sqrt($core_target / $cfg::aspect)}]
 set width  [expr {$height * $cfg::aspect}]
-# height in whole rows (0.27); width in sites (0.054) that also fall on the M5 pitch (0.048): 0.432
+# Snap up to rows and M5-aligned sites
+# Whole rows (0.27) and sites that fall on the M5 pitch (0.432) keep the
+# utilisation a little under the target, never over it.
 set height [flow::snap_up $height $cfg::row_height]
 set width  [flow::snap_up $width 0.432]
 set m $cfg::core_margin
@@ -34,12 +28,13 @@ flow::note [format "standard cells %.1f um2, macros %.1f um2, core %.3f x %.3f u
     $std_area $macro_area $width $height [expr {$width * $height}] \
     [expr {100.0 * ($std_area + $macro_area) / ($width * $height)}] [expr {$width / $height}]]
 
+# Make the rows
 initialize_floorplan -die_area $die -core_area $core -site $cfg::site
 
-# ---- tracks ----
-# ASAP7 pitches from the technology LEF, offset by a quarter pitch so that
-# tracks sit between the cells' own pin columns. M2 follows the cell rows:
-# seven horizontal tracks in each 0.27 row, between the M1/M2 rails.
+# Make the tracks
+# Offsets of a quarter pitch keep the tracks between the cells' own pin
+# columns. M2 follows the rows, with seven tracks in each 0.27 row between
+# the rails.
 proc tracks {layer xoff xpitch yoff ypitch} {
     make_tracks $layer -x_offset $xoff -x_pitch $xpitch -y_offset $yoff -y_pitch $ypitch
 }
@@ -56,7 +51,7 @@ tracks M8 0.116 0.080 0.116 0.080
 tracks M9 0.116 0.080 0.116 0.080
 flow::routing_layers
 
-# ---- record ----
+# Record the outline
 set fh [open [file join [flow::stage_dir floorplan] outline.txt] w]
 puts $fh "std_area_um2 [format %.3f $std_area]"
 puts $fh "macro_area_um2 [format %.3f $macro_area]"

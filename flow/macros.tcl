@@ -1,40 +1,26 @@
-# Stage macros: the 17 SRAMs placed from the data flow, then rows cut round
-# them, taps, and soft blockages at the mouths of the macro channels.
-#
-# Data flows west to east (specification, Floorplan):
-#   history   8 x fakeram7_64x256 in four tiles of two banks, in the western
-#             cfg::history_frac of the core. Tiles of channels 0 and 1 lie
-#             along the north edge, 2 and 3 along the south edge. In a tile
-#             the west bank is mirrored (MY) and the east one upright, so the
-#             two pin edges face one shared vertical channel.
-#   template  fakeram_256x128 upright just east of the history tiles, its
-#             pins (west edge) facing the start of the array.
-#   accum     4 x fakeregfile_128x64 in a row in the middle band between the
-#             north and south tiles, beside the correlator rows, pins west.
-#   delay     4 x fakeram7_256x32 near the east edge in two columns of two;
-#             the west column is mirrored so both pin edges face one channel.
-# No macro is turned by 90 degrees. All positions come from the core outline;
-# x is snapped to the site grid and y to the M4 pitch (0.048), so the pins
-# (M4, west edge) sit on tracks; place_macro aligns them further.
+# Macro placement stage
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin macros
 flow::load_stage floorplan
 
+# Set the placement grid
+# x snaps to the site grid and y to the M4 pitch, so the macros' M4 pins sit
+# on tracks.
 lassign [flow::core_box] cx0 cy0 cx1 cy1
 set cw [expr {$cx1 - $cx0}]
 set ch [expr {$cy1 - $cy0}]
 set ygrid 0.048
 set xgrid $cfg::site_width
 
-# size of a master in um
+# Measure a master in um
 proc size_of {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     list [flow::um [$master getWidth]] [flow::um [$master getHeight]]
 }
 
 set placed {}
-# place one macro with its lower-left corner at x y (um, after orientation)
+# Place a macro by its lower-left corner
 proc put {inst x y orient} {
     global placed
     set name [$inst getName]
@@ -46,9 +32,10 @@ proc put {inst x y orient} {
         [flow::um [$box xMin]] [flow::um [$box yMin]]]
 }
 
-# ---------------------------------------------------------------------------
-# History tiles
-# ---------------------------------------------------------------------------
+# Place the history tiles
+# The eight banks form four tiles of two in the western share of the core,
+# channels 0 and 1 along the north edge and 2 and 3 along the south edge. The
+# west bank of a tile is mirrored (MY), so both pin edges face one channel.
 lassign [size_of [dict get $cfg::masters history]] hw hh
 set region_w  [expr {$cfg::history_frac * $cw}]
 set tile_w    [expr {($region_w - $cfg::tile_gap) / 2.0}]
@@ -60,7 +47,7 @@ set y_north [flow::snap_down [expr {$cy1 - $hh}] $ygrid]
 set y_south [flow::snap_up $cy0 $ygrid]
 set history [flow::macros_of history]
 set tiles {}
-# channel c: tile column (0 west, 1 east) and edge
+# Walk the tiles by channel, column and edge
 foreach {c column y} [list 0 0 $y_north 1 1 $y_north 2 0 $y_south 3 1 $y_south] {
     set tx [flow::snap_up [expr {$cx0 + $column * ($tile_w + $cfg::tile_gap)}] $xgrid]
     set west [lindex $history [expr {2 * $c}]]
@@ -76,19 +63,16 @@ set band_hi $y_north
 flow::note [format "history: tile %.2f um wide, pin channel %.2f um, middle band %.2f um high" \
     $tile_w $channel [expr {$band_hi - $band_lo}]]
 
-# ---------------------------------------------------------------------------
-# Template bank, upright (pins west) at the east end of the history tiles
-# ---------------------------------------------------------------------------
+# Place the template bank
 lassign [size_of [dict get $cfg::masters template]] tw th
 set template [flow::macros_of template]
 set tx [flow::snap_up [expr {$tiles_east + $cfg::template_gap}] $xgrid]
 set ty [flow::snap_down [expr {($cy0 + $cy1 - $th) / 2.0}] $ygrid]
 put [lindex $template 0] $tx $ty R0
 
-# ---------------------------------------------------------------------------
-# Accumulator banks: a row of four in the middle band, pins west toward
-# their correlator rows, ending short of the template's pin edge
-# ---------------------------------------------------------------------------
+# Place the accumulator banks
+# A row of four in the middle band ends short of the template's pin edge,
+# their pins facing west toward the correlator rows.
 lassign [size_of [dict get $cfg::masters accum]] aw ah
 set accum [flow::macros_of accum]
 if {$ah + 2 * $cfg::halo_y > $band_hi - $band_lo} {
@@ -102,10 +86,9 @@ foreach k {0 1 2 3} inst $accum {
     put $inst $x $ay R0
 }
 
-# ---------------------------------------------------------------------------
-# Delay banks: two columns of two at the east edge; the west column mirrored
-# (pins east), the east column upright (pins west), one channel between
-# ---------------------------------------------------------------------------
+# Place the delay banks
+# Two columns of two stand at the east edge. The west column is mirrored, so
+# both pin edges face one channel.
 lassign [size_of [dict get $cfg::masters delay]] dw dh
 set delay [flow::macros_of delay]
 set xb [flow::snap_down [expr {$cx1 - $cfg::delay_east - $dw}] $xgrid]
@@ -117,9 +100,7 @@ put [lindex $delay 1] $xa $yhi MY
 put [lindex $delay 2] $xb $ylo R0
 put [lindex $delay 3] $xb $yhi R0
 
-# ---------------------------------------------------------------------------
-# Halos (kept in the database and the DEF), rows cut round them, taps
-# ---------------------------------------------------------------------------
+# Add halos and taps
 set hx [flow::dbu $cfg::halo_x]
 set hy [flow::dbu $cfg::halo_y]
 foreach inst [flow::all_macros] {
@@ -128,11 +109,9 @@ foreach inst [flow::all_macros] {
 tapcell -distance $cfg::tap_distance -tapcell_master $cfg::tap_master -endcap_master $cfg::tap_master \
     -halo_width_x $cfg::halo_x -halo_width_y $cfg::halo_y
 
-# ---------------------------------------------------------------------------
-# Soft blockages at the mouths of the channels, so that the placer leaves
-# them for the wires that leave the channel (and the buffers that repair
-# puts there later)
-# ---------------------------------------------------------------------------
+# Block the channel mouths
+# Soft blockages keep the placer thin there, leaving room for the wires that
+# leave each channel and for the buffers of later repair.
 set d $cfg::mouth_depth
 dict for {c box} $tiles {
     lassign $box x0 x1 y0 y1
@@ -148,10 +127,7 @@ set dx1 $xb
 create_blockage -region [list $dx0 [expr {$ylo - $d}] $dx1 $ylo] -max_density [expr {int(100 * $cfg::mouth_density)}]
 create_blockage -region [list $dx0 [expr {$yhi + $dh}] $dx1 [expr {$yhi + $dh + $d}]] -max_density [expr {int(100 * $cfg::mouth_density)}]
 
-# ---------------------------------------------------------------------------
-# Checks: every macro placed, inside the core, no overlap (halos included),
-# no turn by 90 degrees
-# ---------------------------------------------------------------------------
+# Check the macros
 set boxes {}
 foreach inst [flow::all_macros] {
     if {$inst ni $placed} { flow::fail "macro [$inst getName] was not placed" }

@@ -1,28 +1,17 @@
-# Stage pdn: the power grid. Signals keep M1..M7; M8 and M9 carry power and
-# the block's supply pins.
-#
-#   M1, M2   rails along the rows
-#   M5       vertical straps; over the macros they cross the macros' M4
-#            supply pins (macro grid) and connect to them
-#   M6       horizontal straps, M5 to M7
-#   M7       vertical straps, M6 to M8
-#   M8, M9   the mesh that carries power; M9 straps are the block pins
-#
-# ASAP7 traps (signoff help closing): vias between M6 and M7 straps need a
-# cut pitch of 0.078 (V6 spacing), between M8 and M9 one of 0.114; M8 and M9
-# have no resistance in the platform, so setup.tcl gives them one.
+# Power grid stage
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin pdn
 flow::load_stage pins
 
-# ---- supply nets ----
+# Connect the supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ---- standard-cell grid ----
+# Build the standard-cell grid
+# The M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -31,6 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6  -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6  -offset 3.0
+
+# Connect the layers
+# The vias between M6 and M7 need a cut pitch of 0.078 (V6 spacing), and
+# those between M8 and M9 one of 0.114.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,7 +31,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# ---- macro grid: M5 straps across each macro's M4 supply pins ----
+# Build the macro grid
+# M5 straps cross each macro's M4 supply pins and connect to them.
 set masters {}
 dict for {role master} $cfg::masters { lappend masters $master }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters \
@@ -47,9 +41,10 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Build the grid
 pdngen
 
-# ---- checks: every supply pin on its net, each net in one piece ----
+# Check the grid and the supply pins
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

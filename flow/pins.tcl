@@ -1,14 +1,10 @@
-# Stage pins: every port on its side of the die (cfg::pin_sides), found by
-# query, then placed along that side for the shortest wires.
-#   west  smp_in_*                       east   smp_out_*, est_*
-#   north ring_*, time_in_*, clocks, resets
-#   south scan_*, test_mode, scan_en
-# Horizontal pins (west, east) on M4, vertical ones (north, south) on M5.
+# Pin placement stage
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin pins
 flow::load_stage macros
 
+# Constrain each port to its side
 set edge_of {west left east right north top south bottom}
 set sided {}
 dict for {side patterns} $cfg::pin_sides {
@@ -26,12 +22,13 @@ dict for {side patterns} $cfg::pin_sides {
     set_io_pin_constraint -pin_names $names -region [dict get $edge_of $side]:*
     flow::note "$side: [llength $names] pins"
 }
-# every port has a side
+# Check that every port has a side
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {![dict exists $sided $name]} { flow::fail "port $name has no side in cfg::pin_sides" }
 }
 
+# Place the pins
 place_pins -hor_layers [dict get $cfg::pin_layers hor] -ver_layers [dict get $cfg::pin_layers ver] \
     -corner_avoidance 4.32 -min_distance 2 -min_distance_in_tracks
 

@@ -1,6 +1,4 @@
-# Stage place: global placement, scan chains stitched by location, and a
-# second (incremental) global placement with the chains in. verify.tcl then
-# runs the checks that stop the flow.
+# Placement stage
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
@@ -8,16 +6,20 @@ flow::begin place
 flow::load_stage scan
 set dir [flow::stage_dir place]
 
-# ---- first placement, chains, second placement ----
+# Place, stitch the chains, place again
 global_placement -timing_driven -density $cfg::place_density
 flow::stitch_chains $dir/scan_chains.txt
 global_placement -incremental -timing_driven -density $cfg::place_density
 
-# ---- timing at the slow corner, placement parasitics, ideal clocks ----
+# Report timing at the slow corner
+# Clocks are still ideal and the parasitics come from placement.
 estimate_parasitics -placement
 report_checks -corner ss -path_delay max -group_path_count 3 -format end > $dir/timing_ss.rpt
 report_checks -corner ss -path_delay max > $dir/worst_path_ss.rpt
-# worst and total negative setup slack at ss (ps)
+
+# Record the setup slack
+# The scene commands are tried first, and the older corner commands stand in
+# where the scene is missing.
 if {[catch {
     set scene [sta::find_scene ss]
     set wns [sta::worst_slack_scene $scene max]

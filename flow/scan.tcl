@@ -1,12 +1,4 @@
-# Stage scan: every flip-flop swapped for its scan twin (cfg::scan_swap),
-# after the floorplan and before placement.
-#
-# The ASAP7 scan flops (SDFH) have QN only, like the DFFHQN that synthesis
-# maps to, so D, CLK and QN keep their nets and each chain inverts at every
-# stage. No scan flop has an asynchronous reset; the design has none either,
-# and any flop without a twin stops the stage. SE goes to scan_en at once;
-# SI stays open until the chains are stitched after the first placement
-# (place.tcl).
+# Scan flop stage
 
 source [file join [file dirname [info script]] setup.tcl]
 flow::begin scan
@@ -15,7 +7,8 @@ flow::load_stage pdn
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# scan_en: the port's net (clock gates' test enables already use it)
+# Find the scan_en net
+# The clock gates' test enables are on it already.
 set se_term [$block findBTerm $cfg::scan_en_port]
 if {$se_term eq "NULL"} { flow::fail "no port $cfg::scan_en_port" }
 set se_net [$se_term getNet]
@@ -24,7 +17,7 @@ if {$se_net eq "NULL"} {
     $se_term connect $se_net
 }
 
-# masters: plain flop -> scan twin
+# Look up the scan twins
 set twin {}
 foreach {plain scan} $cfg::scan_swap {
     set pm [$db findMaster $plain]
@@ -33,7 +26,9 @@ foreach {plain scan} $cfg::scan_swap {
     dict set twin $plain $sm
 }
 
-# every sequential instance must have a twin (or already be a scan flop)
+# Collect the flops to swap
+# ASAP7 has no scan flop with an asynchronous reset, so any flop or latch
+# without a twin stops the stage.
 set to_swap {}
 set odd {}
 foreach inst [$block getInsts] {
@@ -48,6 +43,10 @@ if {[llength $odd]} {
     flow::fail "[llength $odd] flops or latches have no scan twin, such as [lrange $odd 0 4]"
 }
 
+# Swap each flop for its twin
+# SDFH has QN only, like the DFFHQN that synthesis maps to, so D, CLK and QN
+# keep their nets. SE goes to scan_en now and SI stays open until the chains
+# are stitched after the first placement.
 set swapped 0
 foreach inst $to_swap {
     set name [$inst getName]

@@ -1,19 +1,8 @@
-# Setup of the fsync physical flow, sourced first by every stage script:
-# the kit's LEFs and Liberty (SS, TT and FF, every flavour, read in place
-# from the platform), the platform's wire RC (setRC.tcl), cells barred from
-# the flow's own steps, routing layers (signals M2..M7), the constraints, and
-# the shared procedures (load a stage, save a stage, queries). Only OpenROAD
-# commands and its odb Tcl API are used.
-#
-# Environment (set by the Makefile):
-#   FLOW_ROOT     repository root
-#   FLOW_BUILD    build/flow, where each stage keeps <stage>/<top>.odb and .def
-#   PLATFORM_DIR  the ASAP7 platform of the flow scripts (read in place)
-#   THREADS       thread count
-#   FUNC_SDC      functional constraints
+# Layout flow setup
 
 source [file join [file dirname [info script]] config.tcl]
 
+# Take the settings from the Makefile
 namespace eval flow {
     variable root     $::env(FLOW_ROOT)
     variable build    $::env(FLOW_BUILD)
@@ -22,9 +11,7 @@ namespace eval flow {
     variable top      $::cfg::top
 }
 
-# ---------------------------------------------------------------------------
-# Messages and failure
-# ---------------------------------------------------------------------------
+# Messages
 proc flow::note {text} { puts "flow: $text" }
 
 proc flow::fail {text} {
@@ -32,18 +19,17 @@ proc flow::fail {text} {
     exit 1
 }
 
+# Units
 proc flow::um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc flow::dbu {um} {
     set per [[[ord::get_db] getTech] getDbUnitsPerMicron]
     expr {int(round($um * $per))}
 }
-# Snap a length in um to a multiple of step (um), downwards or upwards.
+# Snap to a grid
 proc flow::snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc flow::snap_up   {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-# ---------------------------------------------------------------------------
-# Start of every stage
-# ---------------------------------------------------------------------------
+# Start a stage
 proc flow::begin {stage} {
     variable threads
     set_thread_count $threads
@@ -56,7 +42,7 @@ proc flow::stage_dir {stage} {
     return [file join $build $stage]
 }
 
-# Technology, standard cell and macro LEFs of the platform.
+# Read the LEFs
 proc flow::read_lefs {} {
     variable platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -68,8 +54,8 @@ proc flow::read_lefs {} {
     }
 }
 
-# Liberty at the three corners (ss, tt, ff), every threshold flavour; the
-# macros have one typical view, which stands in at each corner.
+# Read the Liberty at every corner
+# The macros' one typical view stands in at each corner.
 proc flow::read_libs {} {
     variable platform
     set dir $platform/lib/NLDM
@@ -89,8 +75,9 @@ proc flow::read_libs {} {
     }
 }
 
-# Wire RC of the platform. M8 and M9 get a resistance too, since the
-# platform leaves them at none and the power analysis then stops.
+# Set the wire RC
+# The platform gives M8 and M9 no resistance, which stops the power
+# analysis, so they get one here.
 proc flow::wire_rc {} {
     variable platform
     source $platform/setRC.tcl
@@ -98,22 +85,23 @@ proc flow::wire_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Cells that the flow's own steps (placement's sizing, repair, tree) must not
-# use: the platform's list, flops without a scan twin, clock gates (only the
-# RTL's), and sequential cells of any flavour but LVT (flops stay LVT).
+# Bar cells from sizing and repair
+# Besides the platform's list, this bars flops without a scan twin, new clock
+# gates and every sequential cell but LVT.
 proc flow::bar_cells {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* DFFASRHQN*
         DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
         DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
 }
 
+# Set the routing layers
 proc flow::routing_layers {} {
     lassign $::cfg::signal_layers low high
     lassign $::cfg::clock_layers clow chigh
     set_routing_layers -signal $low-$high -clock $clow-$chigh
 }
 
-# Open the synthesized netlist.
+# Open the synthesized netlist
 proc flow::load_netlist {netlist} {
     variable top
     flow::read_lefs
@@ -123,9 +111,8 @@ proc flow::load_netlist {netlist} {
     flow::after_load
 }
 
-# Open the database that an earlier stage saved.
-# Open the database that an earlier stage saved; sdc defaults to the
-# functional constraints.
+# Open an earlier stage
+# The functional constraints are read unless another SDC is given.
 proc flow::load_stage {stage {sdc ""}} {
     variable top
     set odb [file join [flow::stage_dir $stage] $top.odb]
@@ -136,6 +123,7 @@ proc flow::load_stage {stage {sdc ""}} {
     flow::routing_layers
 }
 
+# Finish loading
 proc flow::after_load {{sdc ""}} {
     flow::wire_rc
     flow::bar_cells
@@ -143,8 +131,9 @@ proc flow::after_load {{sdc ""}} {
     flow::read_constraints $sdc
 }
 
-# Read an SDC and note every object query in it that matches nothing
-# (flow::unmatched), for the checks after placement.
+# Read the constraints
+# The object queries are wrapped while the SDC is read, so every query that
+# matches nothing lands in flow::unmatched for the checks after placement.
 namespace eval flow { variable unmatched {} }
 proc flow::read_constraints {sdc} {
     variable unmatched
@@ -166,8 +155,8 @@ proc flow::read_constraints {sdc} {
     if {$failed} { flow::fail "reading $sdc: $message" }
 }
 
-# Save the stage's database, its DEF (for OpenROAD, which can't read this
-# database) and the netlist.
+# Save a stage
+# The DEF goes beside the database for the tools that can read only DEF.
 proc flow::save {stage} {
     variable top
     set dir [flow::stage_dir $stage]
@@ -177,11 +166,8 @@ proc flow::save {stage} {
     flow::note "saved $dir/$top.odb and $top.def"
 }
 
-# ---------------------------------------------------------------------------
-# Queries
-# ---------------------------------------------------------------------------
-# Instances of a macro role (history, template, accum, delay), by master name,
-# sorted by name so that a tile always gets the same banks.
+# Find the macros of a role
+# They are sorted by name, so a tile always gets the same banks.
 proc flow::macros_of {role} {
     set master [dict get $::cfg::masters $role]
     set found {}
@@ -198,6 +184,7 @@ proc flow::macros_of {role} {
 
 proc flow::by_name {a b} { string compare [$a getName] [$b getName] }
 
+# Find all macros
 proc flow::all_macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -206,19 +193,19 @@ proc flow::all_macros {} {
     return $found
 }
 
-# Core box in um: {x0 y0 x1 y1}
+# Get the core box in um
 proc flow::core_box {} {
     set box [[ord::get_db_block] getCoreArea]
     list [flow::um [$box xMin]] [flow::um [$box yMin]] [flow::um [$box xMax]] [flow::um [$box yMax]]
 }
 
-# A standard cell of the netlist: class CORE (ties too), not a tap, end cap or fill.
+# Tell logic cells from taps and fill
 proc flow::is_logic_cell {master} {
     set type [$master getType]
     expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}
 }
 
-# Area in um2 of the standard cells (not macros, taps or fill) and of the macros.
+# Sum the cell and macro areas
 proc flow::cell_areas {} {
     set std 0.0
     set macro 0.0

@@ -1,27 +1,14 @@
-# Scan chain stitching by location, after a first global placement.
-#
-#   cfg::chains gives each clock domain and its number of chains: ring_clk 1,
-#   time_clk 1, core_clk 14. A flop's domain is the functional clock that
-#   reaches it (func constraints, test_mode = 0); gated clocks belong to
-#   their master. No chain crosses a domain, so no lockup latch is needed.
-#   The core's chains are balanced within one flop: the core flops are
-#   sorted west to east and cut into 14 strips of equal count (plus one for
-#   the first N mod 14), and each strip is ordered by nearest neighbour from
-#   its scan_in pin on the south edge.
-#   A chain must not end on a synchroniser's first stage (its QN would then
-#   drive the scan_out port besides the second stage): such a tail swaps
-#   places with the nearest flop before it that is no first stage.
-#   SDFH has QN only, so each stage inverts; SI of flop k takes QN of flop k-1.
-#
-# Procedures: flow::stitch_chains (does it all), and helpers.
+# Scan chain stitching
 
-# Position (um) of an instance's centre.
+# Find an instance's centre in um
 proc flow::centre {inst} {
     set b [$inst getBBox]
     list [flow::um [expr {([$b xMin] + [$b xMax]) / 2}]] [flow::um [expr {([$b yMin] + [$b yMax]) / 2}]]
 }
 
-# Scan flops of each domain, by the functional clocks of the loaded SDC.
+# Sort the scan flops by domain
+# A flop's domain is the functional clock that reaches it, and gated clocks
+# belong to their master.
 proc flow::is_scan_flop {inst} { string match SDF* [[$inst getMaster] getName] }
 
 proc flow::flops_by_domain {} {
@@ -40,7 +27,7 @@ proc flow::flops_by_domain {} {
         }
         dict set domains $clock $flops
     }
-    # every scan flop in exactly one domain
+    # Check that no flop is left out
     set orphans {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[flow::is_scan_flop $inst] && ![dict exists $owner $inst]} {
@@ -53,9 +40,10 @@ proc flow::flops_by_domain {} {
     return $domains
 }
 
-# The driver of a net, through buffers and inverters: {source inversions},
-# where source is an instance, "port NAME", or "" where logic drives it.
-# Placement's repair can build deep trees of inverters on a wide net.
+# Trace a net to its driver
+# The walk passes buffers and inverters, because placement's repair can build
+# deep inverter trees on a wide net. It returns the source (an instance,
+# "port NAME", or "" for logic) and the number of inversions.
 proc flow::trace_source {net} {
     set inversions 0
     for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
@@ -83,9 +71,9 @@ proc flow::trace_source {net} {
 }
 proc flow::source_of {net} { lindex [flow::trace_source $net] 0 }
 
-# First stages of synchronisers: scan flops whose D comes straight (through
-# buffers and inverters only) from a flop of another domain or from an
-# asynchronous port (a reset).
+# Find the synchroniser first stages
+# These are the flops whose D comes, through buffers and inverters alone,
+# from another domain's flop or from a reset port.
 proc flow::first_stages {domains} {
     set domain_of {}
     dict for {clock flops} $domains {
@@ -107,7 +95,7 @@ proc flow::first_stages {domains} {
     return $firsts
 }
 
-# Order flops by nearest neighbour from a start point {x y}.
+# Order flops by nearest neighbour
 proc flow::nearest_order {flops start} {
     set left {}
     foreach inst $flops { lappend left [list $inst {*}[flow::centre $inst]] }
@@ -130,7 +118,7 @@ proc flow::nearest_order {flops start} {
     return $order
 }
 
-# Ports scan_in[k] / scan_out[k] by index: {k bterm}
+# Index the scan ports
 proc flow::scan_ports {base} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -140,12 +128,13 @@ proc flow::scan_ports {base} {
     return $found
 }
 
+# Find a pin's centre in um
 proc flow::bterm_xy {bterm} {
     set box [$bterm getBBox]
     list [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]] [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The net on an instance's output pin, made if the pin has none.
+# Get or make an output net
 proc flow::output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -156,13 +145,14 @@ proc flow::output_net {inst pin} {
     return $net
 }
 
-# Drive port bterm from net, freeing it from the tie cell that held it low.
+# Rewire an output port
+# The port leaves the tie cell that held it low.
 proc flow::rewire_output {bterm net} {
     set block [ord::get_db_block]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        # a tie cell whose net now drives nothing goes, with its net
+        # Remove the idle tie cell and its net
         if {[llength [$old getBTerms]] == 0} {
             set loads 0
             set ties {}
@@ -180,6 +170,8 @@ proc flow::rewire_output {bterm net} {
     $bterm connect $net
 }
 
+# Stitch the chains
+# No chain crosses a domain, so no lockup latch is needed.
 proc flow::stitch_chains {report} {
     set block [ord::get_db_block]
     set domains [flow::flops_by_domain]
@@ -192,7 +184,9 @@ proc flow::stitch_chains {report} {
         flow::fail "$total chains need $total scan_in and scan_out ports, found [dict size $ins] and [dict size $outs]"
     }
 
-    # groups of flops, one a chain: {clock flops}
+    # Cut each domain into strips
+    # The flops are sorted west to east and cut into strips of equal count,
+    # the first ones one flop longer, so the chains balance within one flop.
     set groups {}
     foreach {clock count} $::cfg::chains {
         set flops [dict get $domains $clock]
@@ -209,7 +203,7 @@ proc flow::stitch_chains {report} {
         }
     }
 
-    # ports to groups: both sorted west to east (group by mean x)
+    # Match ports to strips west to east
     set keyed {}
     set i 0
     foreach group $groups {
@@ -230,7 +224,9 @@ proc flow::stitch_chains {report} {
         set in_term [dict get $ins $k]
         set out_term [dict get $outs $k]
         set chain [flow::nearest_order $flops [flow::bterm_xy $in_term]]
-        # the tail must be no synchroniser first stage
+        # Move a first stage off the tail
+        # Its QN would otherwise drive scan_out besides the second stage, so
+        # it swaps places with the nearest flop before it that is no first stage.
         set last [expr {[llength $chain] - 1}]
         if {[dict exists $firsts [lindex $chain $last]]} {
             for {set j [expr {$last - 1}]} {$j >= 0} {incr j -1} {
@@ -241,7 +237,8 @@ proc flow::stitch_chains {report} {
             set chain [lreplace $chain $last $last [lindex $chain $j]]
             set chain [lreplace $chain $j $j $tail]
         }
-        # wire it
+        # Wire the chain
+        # SDFH has QN only, so every stage inverts.
         set in_net [$in_term getNet]
         if {$in_net eq "NULL"} {
             set in_net [odb::dbNet_create $block [string map {"\\" ""} [$in_term getName]]]
@@ -252,7 +249,7 @@ proc flow::stitch_chains {report} {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} { $si disconnect }
             $si connect $prev
-            # SE hangs on scan_en, perhaps behind the buffers that placement added
+            # Check SE through placement's buffers
             lassign [flow::trace_source [[$inst findITerm SE] getNet]] src inversions
             if {$src ne "port $::cfg::scan_en_port" || $inversions % 2} {
                 set what [expr {[string match "port *" $src] || $src eq "" ? "'$src'" : "[$src getName] ([[$src getMaster] getName])"}]
@@ -268,6 +265,7 @@ proc flow::stitch_chains {report} {
     flow::note "stitched $total chains; first stages of synchronisers: [dict size $firsts]"
 }
 
+# Compare by x
 proc flow::by_x {a b} {
     set xa [lindex [flow::centre $a] 0]
     set xb [lindex [flow::centre $b] 0]

@@ -1,12 +1,4 @@
-# Checks after stage place, once for each mode (CHECK_MODE = func, then
-# shift). Any fault ends the run with exit 1.
-#   func:  macro placement legal, every supply pin on its net and the grid in
-#          one piece, no query of func.sdc that matches nothing; writes the
-#          endpoints that func leaves untimed
-#   shift: no query of shift.sdc that matches nothing (scan_in and scan_out
-#          are wired now), and no endpoint untimed in both modes (one that a
-#          mode stops, such as a functional input in shift, is timed by the
-#          other)
+# Check run after placement
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
@@ -14,6 +6,10 @@ set mode $::env(CHECK_MODE)
 flow::begin place
 set dir [flow::stage_dir place]
 
+# Run the checks of one mode
+# The func run must come first, because it writes the list of endpoints that
+# the shift run compares with its own. An endpoint passes when either mode
+# times it.
 switch $mode {
     func {
         flow::load_stage place $::env(FUNC_SDC)

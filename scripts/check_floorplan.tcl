@@ -1,27 +1,7 @@
-# Holds the placed design and the flow's settings to the floorplan and scan
-# targets of the specification. Runs in OpenROAD on DEF (make check-floorplan):
-#
-#   openroad -exit scripts/check_floorplan.tcl
-#
-# Environment: FLOW_ROOT, PLATFORM_DIR, FUNC_SDC (as the Makefile exports),
-# and optionally FLOORPLAN_DEF and PLACED_DEF (default: build/flow/floorplan
-# and build/flow/place). Prints one line a check and exits 1 if any fails.
-#
-#   outline      utilisation at the floorplan near cfg::utilisation, aspect
-#                near cfg::aspect, long side east-west
-#   macros       all 17 placed and fixed, inside the core, no overlap, none
-#                turned by 90 degrees, each with its halo and no row under it
-#   tiles        history banks in facing pairs (MY west, R0 east) in the
-#                western share of the core, two tiles on each long edge
-#   delay        delay banks in two columns of two, the west column mirrored,
-#                pin edges facing one channel
-#   pins         every port on its side (cfg::pin_sides), on M1..M7
-#   layers       the flow's signal and clock layers within M1..M7
-#   scan         16 chains traced from scan_in to scan_out: every scan flop
-#                in one chain, no chain across a clock domain, cfg::chains
-#                per domain, the core's chains balanced within one flop, no
-#                chain ending on a synchroniser's first stage, SE on scan_en
+# Floorplan and scan check
 
+# Find the inputs
+# FLOORPLAN_DEF and PLACED_DEF can name other DEFs than the build's own.
 set root $::env(FLOW_ROOT)
 source $root/flow/config.tcl
 set platform $::env(PLATFORM_DIR)
@@ -29,6 +9,7 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root/b
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build/floorplan/$cfg::top.def"}]
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build/place/$cfg::top.def"}]
 
+# Report one line a check
 set failures 0
 proc pass {what text} { puts [format "PASS  %-8s %s" $what $text] }
 proc fail {what text} {
@@ -38,7 +19,8 @@ proc fail {what text} {
 }
 proc check {what ok good bad} { if {$ok} { pass $what $good } else { fail $what $bad } }
 
-# ---- read the placed design (LEF, SS Liberty for the clock domains, DEF, SDC) ----
+# Read the placed design
+# The SS Liberty and the SDC give the clock domains of the scan check.
 foreach file [list $floorplan_def $placed_def] {
     if {![file exists $file]} { puts "FAIL  input    $file is missing"; exit 1 }
 }
@@ -58,13 +40,13 @@ puts "check_floorplan: design read"
 
 set block [ord::get_db_block]
 set per [$block getDbUnitsPerMicron]
+# Units
 proc um {v} { global per; expr {double($v) / $per} }
 proc area_of {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
-# ---------------------------------------------------------------------------
-# outline: utilisation and aspect at the floorplan (rows before the cut,
-# cells of the synthesized netlist), from the floorplan stage's DEF
-# ---------------------------------------------------------------------------
+# Check the outline
+# Utilisation and aspect are taken from the floorplan stage's DEF, with the
+# rows before the cut round the macros.
 set dbu_fp 1000
 set rx0 1e30; set ry0 1e30; set rx1 -1e30; set ry1 -1e30
 set db [ord::get_db]
@@ -109,9 +91,7 @@ if {$core_w <= 0 || $core_h <= 0} {
         [format "core %.3f x %.3f um, aspect %.3f, target %.2f with the long side east-west" $core_w $core_h $aspect $cfg::aspect]
 }
 
-# ---------------------------------------------------------------------------
-# macros
-# ---------------------------------------------------------------------------
+# Check the macros
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
@@ -141,7 +121,7 @@ foreach inst $macros {
 }
 check macros [expr {![llength $bad]}] "[llength $macros] macros fixed, inside the core, apart, none turned by 90 degrees" [join $bad "; "]
 
-# halos: each macro keeps its halo in the DEF, and no row runs under macro plus halo
+# Check the halos
 set bad {}
 set hx [expr {round($cfg::halo_x * $per)}]
 set hy [expr {round($cfg::halo_y * $per)}]
@@ -165,9 +145,7 @@ foreach row [$block getRows] {
 if {$rows_under} { lappend bad "$rows_under rows run under a macro or its halo" }
 check halos [expr {![llength $bad]}] "every macro has its halo ($cfg::halo_x x $cfg::halo_y um), rows cut round it" [join [lrange $bad 0 5] "; "]
 
-# ---------------------------------------------------------------------------
-# history tiles and delay columns
-# ---------------------------------------------------------------------------
+# Check the history tiles
 proc box_um {inst} {
     set b [$inst getBBox]
     list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]
@@ -185,8 +163,8 @@ foreach inst $history {
     if {$y0 > $mid_y} { incr north } else { incr south }
 }
 if {$north != 4 || $south != 4} { lappend bad "history banks: $north on the north side, $south on the south (4 each wanted)" }
-# pairs: the nearest bank east of each MY bank on its row is upright (R0),
-# so the two pin edges face one channel
+# Pair the banks of each tile
+# The nearest bank east of each MY bank on its row must be upright (R0).
 set pairs 0
 foreach inst $history {
     if {[$inst getOrient] ne "MY"} continue
@@ -209,6 +187,7 @@ foreach inst $history {
 check tiles [expr {![llength $bad] && $pairs == 4}] "four history tiles of facing banks (MY west, R0 east), two on each long edge, in the west" \
     [join [concat $bad [list "$pairs facing pairs of 4"]] "; "]
 
+# Check the delay columns
 set bad {}
 set delay [dict get $by_role delay]
 set columns {}
@@ -233,9 +212,7 @@ if {[dict size $columns] != 2} {
 }
 check delay [expr {![llength $bad]}] [expr {[info exists channel] ? [format "two columns of two, west mirrored, pin edges facing a %.2f um channel" $channel] : ""}] [join $bad "; "]
 
-# ---------------------------------------------------------------------------
-# pins: side and layer
-# ---------------------------------------------------------------------------
+# Check the pins
 set die [$block getDieArea]
 set side_of {}
 dict for {side patterns} $cfg::pin_sides {
@@ -270,15 +247,14 @@ foreach bterm [$block getBTerms] {
 check pins [expr {![llength $bad]}] "$count signal pins on their sides (west samples in, east samples out and estimates, north ring, time, clocks, resets, south scan), on M1..M7" \
     "[llength $bad] faults: [join [lrange $bad 0 7] {; }]"
 
-# ---------------------------------------------------------------------------
-# layers: the flow's settings
-# ---------------------------------------------------------------------------
+# Check the layers
 set bad {}
 foreach {kind pair} [list signal $cfg::signal_layers clock $cfg::clock_layers] {
     foreach layer $pair { if {$layer ni $allowed} { lappend bad "$kind layer $layer is outside M1..M7" } }
 }
 if {$cfg::top_signal_layer ne "M7"} { lappend bad "top signal layer $cfg::top_signal_layer, not M7" }
-# no signal wiring on M8/M9 in the DEF (special nets, the supplies, may use them)
+# Look for signal wires on M8 and M9
+# Only the supplies, as special nets, may use them.
 set above 0
 set in_nets 0
 set fh [open $placed_def]
@@ -291,9 +267,7 @@ close $fh
 if {$above} { lappend bad "$above signal wire segments on M8/M9" }
 check layers [expr {![llength $bad]}] "signals on [join $cfg::signal_layers -], clocks on [join $cfg::clock_layers -], none above M7" [join $bad "; "]
 
-# ---------------------------------------------------------------------------
-# scan chains, traced in the netlist
-# ---------------------------------------------------------------------------
+# Check the scan chains
 proc is_scan {inst} { string match SDF* [[$inst getMaster] getName] }
 proc is_buffer {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 proc input_of {inst} {
@@ -304,7 +278,7 @@ proc output_of {inst} {
     foreach it [$inst getITerms] { if {[$it isOutputSignal]} { return $it } }
     return NULL
 }
-# the SI pins that a net reaches, through buffers and inverters
+# Find the SI pins a net reaches
 proc si_loads {net {depth 0}} {
     set found {}
     if {$net eq "NULL" || $depth > 32} { return $found }
@@ -330,8 +304,7 @@ proc reaches_port {net port {depth 0}} {
     }
     return 0
 }
-# the driver of a net through buffers and inverters: {source inversions},
-# source an instance, "port NAME" or ""
+# Trace a net to its driver
 proc trace_source {net} {
     set inversions 0
     for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
@@ -351,7 +324,7 @@ proc trace_source {net} {
 }
 proc source_of {net} { lindex [trace_source $net] 0 }
 
-# domains by the functional clocks
+# Sort the flops by domain
 set domain_of {}
 foreach {clock count} $cfg::chains {
     foreach cell [all_registers -cells -edge_triggered -clock [get_clocks $clock]] {
@@ -370,7 +343,7 @@ foreach inst $scan_flops {
         lappend bad "[$inst getName]: SE is not driven by $cfg::scan_en_port (found '$src' through $inversions inverters)"
     }
 }
-# synchroniser first stages
+# Find the synchroniser first stages
 set firsts {}
 foreach inst $scan_flops {
     if {![dict exists $domain_of $inst]} continue
@@ -382,7 +355,7 @@ foreach inst $scan_flops {
         dict set firsts $inst 1
     }
 }
-# trace
+# Trace each chain from its scan_in
 set chains {}
 set seen {}
 set ins {}
@@ -426,7 +399,7 @@ foreach {clock count} $cfg::chains {
 check scan [expr {![llength $bad]}] "[dict size $ins] chains, [dict size $seen] flops: [join $summary {, }]; none crosses a domain or ends on a first stage ([dict size $firsts] first stages)" \
     "[llength $bad] faults: [join [lrange $bad 0 7] {; }]"
 
-# ---------------------------------------------------------------------------
+# Report the verdict
 if {$failures} {
     puts "check_floorplan: $failures checks FAILED on $placed_def"
     exit 1
