@@ -138,3 +138,25 @@ $(EARLY_DEF): $(PLACE_OK)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken equiv)
+
+# Placement picture for the README
+LEF_DIR      := $(PLATFORM_DIR)/lef
+picture: $(PLACE_OK)
+	python3 $(ROOT)/scripts/layout_picture.py $(PLACED_DEF) $(ROOT)/doc/figures/placed.png \
+	  $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(LEF_DIR)/fake*.lef)
+
+# Tests of continuous integration
+SIGNOFF_OUT  := $(ROOT)/build/signoff
+.PHONY: test test-model test-function test-early picture
+
+test: test-model test-function place check-floorplan check-floorplan-broken equivalence test-early
+	@echo "test: all checks passed"
+
+test-model:
+	python3 $(ROOT)/model/test_model.py
+
+test-function:
+	signoff run signoff/fsync.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+test-early: $(EARLY_DEF)
+	signoff run signoff/fsync.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
