@@ -149,8 +149,9 @@ picture: $(PLACE_OK)
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 .PHONY: test test-model test-function test-early picture
 
-test: test-model test-function place check-floorplan check-floorplan-broken equivalence test-early
-	@echo "test: all checks passed"
+TEST_STEPS   := test-model test-function place check-floorplan check-floorplan-broken equivalence test-early
+test: $(TEST_STEPS)
+	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 test-model:
 	python3 $(ROOT)/model/test_model.py
