@@ -48,3 +48,47 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Reset pins reach only their two-stage synchronisers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+reason = "core_rst_n is asynchronous; reset_sync synchronises both of its edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage"]
+reason = "ring_rst_n is asynchronous; reset_sync synchronises both of its edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["time_rst_n"]
+to = ["u_time_reset.u_sync.stage"]
+reason = "time_rst_n is asynchronous; reset_sync synchronises both of its edges"
+
+# Handshake levels and the station-time toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.cfg_req", "u_core_config.cfg_ack", "u_core_config.cfg_result", "u_core_config.sts_req", "u_ring_regs.sts_ack", "u_time_sync.snapshot_toggle"]
+reason = "four-phase request and acknowledge levels, the transfer result held while the acknowledge is high, and the snapshot toggle, each through a two-stage sync_cell"
+
+# Held payloads, taken only after their synchronised request or toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.cfg_payload"]
+reason = "held from one ring cycle before cfg_req rises until the acknowledge returns; the core takes it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.sts_payload"]
+reason = "held from one core cycle before sts_req rises until the acknowledge returns; the ring takes it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_sync.snapshot_value", "u_time_sync.snapshot_valid"]
+reason = "held for four time_clk cycles with the toggle; the core takes it three cycles after its synchronised toggle changes"
