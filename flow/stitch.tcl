@@ -152,6 +152,8 @@ proc flow::rewire_output {bterm net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
+        set kept 1
+
         # Remove the idle tie cell and its net
         if {[llength [$old getBTerms]] == 0} {
             set loads 0
@@ -163,8 +165,18 @@ proc flow::rewire_output {bterm net} {
                 foreach tie $ties {
                     if {[regexp {^TIE} [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
                 }
-                if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+                if {[llength [$old getITerms]] == 0} {
+                    odb::dbNet_destroy $old
+                    set kept 0
+                }
             }
+        }
+
+        # Rename a tie net that still feeds other pins
+        # It carries the port's name, and a netlist written from the layout
+        # would then join it to the port beside the chain's last flop.
+        if {$kept && [$old getName] eq [$bterm getName]} {
+            $old rename "[$bterm getName]_tie"
         }
     }
     $bterm connect $net
