@@ -24,3 +24,11 @@ OPENROAD_RUN    = openroad -no_init -no_splash -threads $(THREADS) -exit
 # Each call proves one netlist against the RTL: EQUIV_RUN NETLIST OUT_DIR.
 EQUIV_RUN       = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_STAGES=$(SYNTH_DIR)/stages \
                   $(ROOT)/tools/equivalence.sh
+
+# Simulation
+# Each call runs one testbench in four states: SIM_RUN TOP FILE_LIST LOG WORD.
+# SIM_NETLIST_RUN does the same for a gate-level netlist with cell models.
+SIM_TIMEOUT_S  ?= 600
+SIM_RUN         = SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) SIM_TIMEOUT_S=$(SIM_TIMEOUT_S) \
+                  $(ROOT)/tools/simulate.sh
+SIM_NETLIST_RUN = $(SIM_RUN) --netlist
