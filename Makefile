@@ -128,6 +128,77 @@ equivalence-broken: $(PLACE_OK)
 	 if [ $$status -ne 1 ]; then echo "the equivalence check did not reject the broken netlist (exit $$status)"; exit 1; fi
 	@echo "the equivalence check rejects the broken copy, as it should"
 
+# Scan shift check
+# The kit's Verilog models are RVT only, so the LVT and SLVT cells of the
+# netlist get renamed copies of them in the build folder.
+.PHONY: check-scan check-scan-broken check-reset-x check-reset-x-broken
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS  := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_COPIES  := $(BUILD)/cell_models/asap7_L.v $(BUILD)/cell_models/asap7_SL.v
+SRAM_MODELS  := $(wildcard $(ROOT)/rtl/models/*.sv)
+SCAN_DIR     := $(BUILD)/scan_shift
+SCAN_CHAINS  := $(BUILD)/place/scan_chains.txt
+SCAN_TB      := $(ROOT)/tests/scan/scan_shift_tb.sv
+
+$(BUILD)/cell_models/asap7_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
+
+# Write the chain lengths, the flop taps and the file list of one netlist
+# Usage: $(call scan_files,NETLIST,DIR)
+define scan_files
+	@mkdir -p $(2)
+	python3 $(ROOT)/tests/scan/scan_chains.py $(SCAN_CHAINS) $(1) $(2)/scan_chains_pkg.sv $(2)/scan_chain_taps.sv
+	@printf '%s\n' $(CELL_MODELS) $(CELL_COPIES) $(SRAM_MODELS) $(1) \
+	  $(2)/scan_chains_pkg.sv $(2)/scan_chain_taps.sv $(SCAN_TB) > $(2)/files.f
+endef
+
+check-scan: $(PLACE_OK) $(CELL_COPIES)
+	$(call scan_files,$(PLACED_NET),$(SCAN_DIR))
+	$(SIM_NETLIST_RUN) scan_shift_tb $(SCAN_DIR)/files.f $(SCAN_DIR)/scan_shift.log SCAN
+	@echo "check-scan: PASS"
+
+# The check must fail on bad chains: a copy of the placed netlist with two
+# flops of chain 7 exchanged, which keeps its length and inversion, and chain
+# 0 cut in the middle.
+SCAN_BROKEN  := $(BUILD)/broken/scan_shift
+check-scan-broken: $(PLACE_OK) $(CELL_COPIES)
+	@mkdir -p $(SCAN_BROKEN)
+	python3 $(ROOT)/tests/scan/break_chains.py $(SCAN_CHAINS) $(PLACED_NET) $(SCAN_BROKEN)/$(TOP).v \
+	  --swap 7:10:40 --cut 0:700
+	$(call scan_files,$(SCAN_BROKEN)/$(TOP).v,$(SCAN_BROKEN))
+	@status=0; $(SIM_NETLIST_RUN) scan_shift_tb $(SCAN_BROKEN)/files.f $(SCAN_BROKEN)/scan_shift.log SCAN || status=$$?; \
+	 if [ $$status -ne 1 ]; then echo "check-scan-broken: FAIL, the shift check did not reject the broken netlist (exit $$status)"; exit 1; fi
+	@echo "check-scan-broken: PASS, the shift check rejects the broken copy"
+
+# Reset check
+RESET_DIR    := $(BUILD)/reset_x
+RESET_TB     := $(ROOT)/tests/reset/reset_x_tb.sv
+RESET_FILES  := $(SRAM_MODELS) $(ROOT)/tests/cells/ICGx2_ASAP7_75t_L.sv $(abspath $(RTL_FILES)) $(RESET_TB)
+
+check-reset-x: | check-rtl
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(RESET_FILES) > $(RESET_DIR)/files.f
+	$(SIM_RUN) reset_x_tb $(RESET_DIR)/files.f $(RESET_DIR)/reset_x.log RESET
+	@echo "check-reset-x: PASS"
+
+# The check must fail on a bad design: a copy of the delay line whose slot
+# valid flags lose their reset. est_valid would not do, because it is
+# recomputed every cycle from terms that are never unknown.
+RESET_BROKEN := $(BUILD)/broken/reset_x
+check-reset-x-broken: | check-rtl
+	@mkdir -p $(RESET_BROKEN)
+	sed "/^      slot_valid <= '0;$$/d" $(ROOT)/rtl/delay_line.sv > $(RESET_BROKEN)/delay_line.sv
+	@if cmp -s $(ROOT)/rtl/delay_line.sv $(RESET_BROKEN)/delay_line.sv; then \
+	  echo "check-reset-x-broken: FAIL, no reset of slot_valid to remove"; exit 1; fi
+	@diff $(ROOT)/rtl/delay_line.sv $(RESET_BROKEN)/delay_line.sv || true
+	@printf '%s\n' $(patsubst $(ROOT)/rtl/delay_line.sv,$(RESET_BROKEN)/delay_line.sv,$(RESET_FILES)) > $(RESET_BROKEN)/files.f
+	@status=0; $(SIM_RUN) reset_x_tb $(RESET_BROKEN)/files.f $(RESET_BROKEN)/reset_x.log RESET || status=$$?; \
+	 if [ $$status -ne 1 ]; then echo "check-reset-x-broken: FAIL, the reset check did not reject the broken copy (exit $$status)"; exit 1; fi
+	@echo "check-reset-x-broken: PASS, the reset check rejects the broken copy"
+
 # Hand the placed DEF to the early sign-off
 # signoff run signoff/fsync.toml --early build/flow/place/placed.def
 EARLY_DEF    := $(BUILD)/place/placed.def
@@ -137,7 +208,8 @@ $(EARLY_DEF): $(PLACE_OK)
 	@echo "placed DEF: $@"
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken equiv)
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken equiv \
+	  cell_models scan_shift reset_x)
 
 # Placement picture for the README
 LEF_DIR      := $(PLATFORM_DIR)/lef

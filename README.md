@@ -61,6 +61,8 @@ next work. What is closed and what is open:
 | `make test` | the test command: model self-test, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, the equivalence check of the placed netlist, the early sign-off, and the floorplan check |
 | `make synth`, `make place` | synthesis, and the flow through global placement (`build/flow/`) |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make check-scan` | shift through all 16 scan chains of the placed netlist in the simulator |
+| `make check-reset-x` | the RTL from an all-X start through reset, with every output port known |
 | `make picture` | the placement picture in `doc/figures/placed.png` |
 
 The tools that the project needs: the sign-off command `signoff`, which is
