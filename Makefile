@@ -221,7 +221,7 @@ picture: $(PLACE_OK)
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 .PHONY: test test-model test-function test-early picture
 
-TEST_STEPS   := test-model test-function place check-floorplan check-floorplan-broken equivalence test-early
+TEST_STEPS   := test-model test-function place check-floorplan check-floorplan-broken equivalence check-scan check-reset-x test-early
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
