@@ -253,13 +253,13 @@ module freq_search (
     end
   end
 
-  // Magnitude parts
+  // Magnitude parts, pilot p and bin j of the pair at 2p + j
   // Complementing a negative component gives |c| - 1 without a carry chain. The compare
   // and the final add take the missing ones back as carry inputs.
-  logic [19:0] parts_max [2][2];
-  logic        parts_max_low [2][2];
-  logic [18:0] parts_half [2][2];
-  logic        parts_half_low [2][2];
+  logic [19:0] parts_max [4];
+  logic        parts_max_low [4];
+  logic [18:0] parts_half [4];
+  logic        parts_half_low [4];
 
   always_ff @(posedge parts_clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -280,28 +280,28 @@ module freq_search (
         im_ones = im ^ {20{im_neg}};
         {re_larger, difference} = {1'b0, re_ones} + {1'b0, ~im_ones} + 21'(re_neg) + 21'(!im_neg);
         if (re_larger) begin
-          parts_max[p][j] <= re_ones;
-          parts_max_low[p][j] <= re_neg;
-          parts_half[p][j] <= im_ones[19:1];
-          parts_half_low[p][j] <= im_ones[0] & im_neg;
+          parts_max[2*p+j] <= re_ones;
+          parts_max_low[2*p+j] <= re_neg;
+          parts_half[2*p+j] <= im_ones[19:1];
+          parts_half_low[2*p+j] <= im_ones[0] & im_neg;
         end else begin
-          parts_max[p][j] <= im_ones;
-          parts_max_low[p][j] <= im_neg;
-          parts_half[p][j] <= re_ones[19:1];
-          parts_half_low[p][j] <= re_ones[0] & re_neg;
+          parts_max[2*p+j] <= im_ones;
+          parts_max_low[2*p+j] <= im_neg;
+          parts_half[2*p+j] <= re_ones[19:1];
+          parts_half_low[2*p+j] <= re_ones[0] & re_neg;
         end
       end
     end
   end
 
   // Magnitude estimate
-  logic [17:0] mag [2][2];
+  logic [17:0] mag [4];
 
   always_ff @(posedge mag_clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 2; j++) begin
-        mag[p][j] <= 18'(parts_max[p][j] + 20'(parts_half[p][j]) + 20'(parts_max_low[p][j]) +
-                         20'(parts_half_low[p][j]));
+        mag[2*p+j] <= 18'(parts_max[2*p+j] + 20'(parts_half[2*p+j]) + 20'(parts_max_low[2*p+j]) +
+                         20'(parts_half_low[2*p+j]));
       end
     end
   end
@@ -313,11 +313,11 @@ module freq_search (
 
   always_ff @(posedge pair_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (mag[p][1] > mag[p][0]) begin
-        pair_mag[p] <= mag[p][1];
+      if (mag[2*p+1] > mag[2*p]) begin
+        pair_mag[p] <= mag[2*p+1];
         pair_bin[p] <= {mag_quarter, 1'b1};
       end else begin
-        pair_mag[p] <= mag[p][0];
+        pair_mag[p] <= mag[2*p];
         pair_bin[p] <= {mag_quarter, 1'b0};
       end
     end
