@@ -134,6 +134,49 @@ foreach corner {ss ff} {
     flow::note [format "tree at %s: %d registers, arrival mean %.1f, %.1f to %.1f ps" $corner $count $mean $low $high]
 }
 
+# ---- shift mode: ring and time trees ----
+# In shift mode the three trees hang from scan_clk, and the functional
+# crossings between them are timed for hold. Pad the roots of the ring and
+# time trees with buffers until their registers are clocked with the core's.
+proc mux_of {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} { return $inst }
+            set next [[$inst findITerm Y] getNet]
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    flow::fail "no clock mux behind $port"
+}
+
+proc behind_mux {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {![string match ICG* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} { lappend pins $pin }
+    }
+    set mux_pin [sta::db_to_sta_pin [[mux_of $clock] findITerm Y]]
+    set mean [lindex [flow::spread [flow::arrivals $pins ss $clock]] 1]
+    expr {$mean - [flow::arrival $mux_pin ss $clock]}
+}
+
+set core_behind [behind_mux core_clk]
+foreach clock {ring_clk time_clk} {
+    set mux_net [[[mux_of $clock] findITerm Y] getNet]
+    set padding 0
+    while {[set short [expr {$core_behind - [behind_mux $clock]}]] > 6.0 && $padding < 24} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$mux_net getName] \
+            -buffer_name shift_balance -net_name shift_balance
+        estimate_parasitics -placement
+        incr padding
+    }
+    flow::note [format "%s: %d buffers behind its mux, %.1f ps short of core_clk at ss" $clock $padding $short]
+}
+
 # ---- hang the SRAM clock pins back with their offsets ----
 # Nets of the core_clk tree that no clock gate feeds: the mux output and
 # every net behind the tree's buffers.
@@ -319,7 +362,7 @@ foreach group $schedule {
 # The timing repair must leave the trees and the offsets as they are.
 set kept 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|skew_|scan_clk_trunk)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf_|skew_|scan_clk_trunk|shift_balance)} [$inst getName]]} continue
     set_dont_touch [sta::db_to_sta_inst $inst]
     set_dont_touch [sta::db_to_sta_net [[$inst findITerm Y] getNet]]
     incr kept
@@ -387,6 +430,28 @@ foreach {corner side} {ss max ss min ff max ff min} {
     set slack [worst $corner $side]
     puts $fh "worst_${side}_$corner $slack"
     flow::note "worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner: $slack ps"
+}
+close $fh
+
+# ---- shift mode hold ----
+# In shift mode every clock gate is held open and all three trees hang from
+# scan_clk, so the chains and the crossings see other arrivals than in the
+# functional mode. Repair hold in shift too; the functional constraints are
+# dropped from the session here, so their reports above come first.
+set_mode shift
+flow::read_constraints $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_shift_before_repair.rpt
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_shift_ff.rpt
+set fh [open $dir/timing.txt a]
+foreach {corner side} {ss max ff min} {
+    set slack [worst $corner $side]
+    puts $fh "shift_worst_${side}_$corner $slack"
+    flow::note "shift mode: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner: $slack ps"
 }
 close $fh
 
