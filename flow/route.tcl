@@ -1,0 +1,66 @@
+# Stage route: global routing, then detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+flow::begin route
+
+# The clock tree is built, so the port budgets count from its mean arrival.
+set ::clock_tree_built 1
+flow::load_stage cts
+set_propagated_clock [all_clocks]
+set dir [flow::stage_dir route]
+set block [ord::get_db_block]
+
+# ---- global route ----
+# Signals on M2 to M7 and clocks on M4 to M7 (flow::routing_layers); M8
+# and M9 carry the power mesh alone.
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
+
+# overflow: the router writes one marker a congested edge
+set overflow 0
+if {[file exists $dir/congestion.rpt]} {
+    set fh [open $dir/congestion.rpt]
+    foreach line [split [read $fh] "\n"] {
+        if {[string match -nocase *overflow* $line] || [string match *violation* $line]} { incr overflow }
+    }
+    close $fh
+}
+flow::note "global route: $overflow congestion markers"
+
+estimate_parasitics -global_routing
+proc worst {corner side} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]
+    set slack ""
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+    }
+    return $slack
+}
+report_checks -corner ss -path_delay max -group_path_count 5 > $dir/setup_ss_global.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff_global.rpt
+set setup_ss [worst ss max]
+set hold_ff [worst ff min]
+flow::note "after global route: setup slack at ss $setup_ss ps, hold slack at ff $hold_ff ps"
+write_db $dir/global.odb
+write_guides $dir/$flow::top.guide
+
+set fh [open $dir/global.txt w]
+puts $fh "overflow_markers $overflow"
+puts $fh "worst_max_ss $setup_ss"
+puts $fh "worst_min_ff $hold_ff"
+close $fh
+
+# Detailed routing takes about an hour at this size, so it runs only on a
+# global route without overflow that nearly meets setup.
+if {$overflow > 0 || $setup_ss eq "" || $setup_ss < -10.0} {
+    flow::fail "global route not fit for detailed routing (overflow markers $overflow, setup slack at ss $setup_ss ps)"
+}
+
+# ---- detailed route ----
+detailed_route -output_drc $dir/drc.rpt -verbose 1
+check_antennas -report_file $dir/antenna.rpt
+estimate_parasitics -global_routing
+report_checks -corner ss -path_delay max -group_path_count 5 > $dir/setup_ss.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
+flow::save route
