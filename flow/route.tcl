@@ -1,6 +1,7 @@
 # Stage route: global routing, then detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
 flow::begin route
 
 # The clock tree is built, so the port budgets count from its mean arrival.
@@ -49,6 +50,27 @@ set fh [open $dir/global.txt w]
 puts $fh "overflow_markers $overflow"
 puts $fh "worst_max_ss $setup_ss"
 puts $fh "worst_min_ff $hold_ff"
+
+# clock arrivals on the global routes
+set schedule [flow::read_schedule [file join $flow::root flow skew_schedule.csv]]
+set sinks [flow::unscheduled_sinks $schedule]
+foreach corner {ss ff} {
+    lassign [flow::spread [flow::arrivals $sinks $corner]] count mean low high
+    set tree_mean($corner) $mean
+    set line [format "unscheduled %s: %d registers, mean %.1f, insertion %.1f to %.1f, skew %.1f ps" \
+        $corner $count $mean $low $high [expr {$high - $low}]]
+    flow::note $line
+    puts $fh $line
+}
+foreach group $schedule {
+    foreach corner {ss ff} {
+        lassign [flow::spread [flow::arrivals [flow::group_pins $group] $corner]] count mean low high
+        set line [format "%-12s %s: plan %+6.1f, achieved %+6.1f to %+6.1f ps" [dict get $group group] $corner \
+            [dict get $group $corner] [expr {$low - $tree_mean($corner)}] [expr {$high - $tree_mean($corner)}]]
+        flow::note $line
+        puts $fh $line
+    }
+}
 close $fh
 
 # Detailed routing takes about an hour at this size, so it runs only on a
