@@ -3,7 +3,7 @@ Clock tree and skew schedule
 
 The clock tree stage (``flow/cts.tcl``) and the route stage
 (``flow/route.tcl``) were run on the placement of run 3 (``make place`` at
-6e81adc), with the scripts of commit 69c8ae3 and the tree builder's skew
+6e81adc), with the scripts of commit d44d412 and the tree builder's skew
 bound ``-max_skew 50`` given in ``CTS_ARGS``. Figures are from the flow's
 placement estimates (clock wires on M5) unless they say global route.
 
@@ -104,11 +104,11 @@ Results
    * - insertion at SS, unscheduled (ps)
      - ideal
      - 315.7 to 347.5
-     - not measured
+     - 309.6 to 351.9
    * - skew at SS / FF (ps)
      - ideal
      - 31.8 / 22.0
-     - not measured
+     - 42.2 / 29.1
    * - worst setup slack at SS (ps)
      - +23.5
      - +21.9
@@ -144,10 +144,12 @@ Not checked in this run
 
 * Timing with extracted parasitics, and setup and hold after detailed
   routing. The routed database holds the markers above.
-* Insertion and skew after global routing. With OpenROAD's own placement
-  estimate, which prices every clock wire on M5, the same layout reads 29 ps
-  later (insertion 346.6 to 374.6 ps at SS, over the 350 ps limit). The
-  flow's estimate prices the trunks by the layers they are routed on.
+* Insertion against its limit beyond the placement estimate. On the global
+  routes the latest register reads 351.9 ps at SS, 1.9 ps over the limit,
+  while every scheduled sink stays within 14 ps of its plan. With OpenROAD's
+  own placement estimate, which prices every clock wire on M5, the tree
+  reads 29 ps later (346.6 to 374.6 ps). The flow's estimate prices the
+  trunks by the layers that they are routed on.
 * The GDS merge, sign-off, IR drop and power.
 * Equivalence after repair. Setup repair rebuilt 532 cones of logic and
   swapped pins on 105 cells, so the routed netlist needs its own proof.
