@@ -32,3 +32,8 @@ SIM_TIMEOUT_S  ?= 600
 SIM_RUN         = SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) SIM_TIMEOUT_S=$(SIM_TIMEOUT_S) \
                   $(ROOT)/tools/simulate.sh
 SIM_NETLIST_RUN = $(SIM_RUN) --netlist
+
+# Clock tree
+# The tree builder's own bound on skew; without it the tool spends skew on
+# the data paths (350 ps across the core_clk registers).
+export CTS_ARGS ?= -max_skew 50
