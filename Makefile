@@ -199,6 +199,24 @@ check-reset-x-broken: | check-rtl
 	 if [ $$status -ne 1 ]; then echo "check-reset-x-broken: FAIL, the reset check did not reject the broken copy (exit $$status)"; exit 1; fi
 	@echo "check-reset-x-broken: PASS, the reset check rejects the broken copy"
 
+# Clock tree and routing
+# flow/cts.tcl reads the checked placement and the skew schedule, and
+# flow/route.tcl reads the tree.
+SKEW_SCHEDULE := $(ROOT)/flow/skew_schedule.csv
+$(eval $(call stage,cts,$(PLACE_OK) $(SKEW_SCHEDULE) $(SHIFT_SDC)))
+$(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb))
+.PHONY: cts route check-clock check-schedule check-cells
+
+# Check the tree, the schedule and the cell mix
+check-clock: $(BUILD)/cts/$(TOP).odb
+	$(PNR_RUN) $(ROOT)/scripts/check_clock.tcl 2>&1 | tee $(BUILD)/cts/check_clock.log
+
+check-schedule: $(BUILD)/cts/$(TOP).odb $(SKEW_SCHEDULE)
+	$(PNR_RUN) $(ROOT)/scripts/check_schedule.tcl 2>&1 | tee $(BUILD)/cts/check_schedule.log
+
+check-cells: $(BUILD)/cts/$(TOP).odb
+	$(PNR_RUN) $(ROOT)/scripts/check_cells.tcl 2>&1 | tee $(BUILD)/cts/check_cells.log
+
 # Hand the placed DEF to the early sign-off
 # signoff run signoff/fsync.toml --early build/flow/place/placed.def
 EARLY_DEF    := $(BUILD)/place/placed.def
@@ -208,7 +226,7 @@ $(EARLY_DEF): $(PLACE_OK)
 	@echo "placed DEF: $@"
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place broken equiv \
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place cts route broken equiv \
 	  cell_models scan_shift reset_x)
 
 # Placement picture for the README
