@@ -49,3 +49,23 @@ the fix of each run that decided something.
      - not routed
      - 14,976
      - r02_first_placement.rst
+   * - 4
+     - 5a80337 (flow), 6e81adc (RTL)
+     - clock tree, global route
+     - +17.9
+     - 0
+     - +9.3 at FF
+     - 0
+     - not routed
+     - 16,068
+     - r04_clock_tree.rst
+   * - 5
+     - 5a80337 (flow), 6e81adc (RTL)
+     - detailed route, sign-off of timing and layout
+     - +27.6 (sign-off, extracted)
+     - 0
+     - -178 in shift mode at SS
+     - 0
+     - 486 router markers
+     - 15,821
+     - r06_routed_signoff.rst
