@@ -7,7 +7,7 @@ of every channel against the two pilots of its frame over eight coarse
 frequency bins, pairs the pilots' peaks into frame timing, coarse frequency
 and differential delay, tracks each channel through search, check, lock and
 flywheel, and passes the samples on unchanged exactly 4,096 cycles later. It
-holds 17 SRAMs and about 87,000 placed cells, configured over a
+holds 17 SRAMs and about 99,000 placed cells after the clock tree, configured over a
 daisy-chained register ring and stamped with station time.
 
 ![Placed design, cells coloured by unit](doc/figures/placed.png)
@@ -19,47 +19,56 @@ bank (dark red) and the two columns of delay banks (grey) at the east edge.
 
 ## Targets and results
 
-Figures come from commit a5b23ce unless the row says otherwise. Figures that
-rest on the SRAMs' typical-only timing models are estimates.
+Rows name the run that gave each figure (runs/README.rst). Runs 4 and 5 used
+the flow at commit 5a80337 on the RTL of 6e81adc; the RTL has changed since
+only in register names of the frequency search (2372539). Figures that rest
+on the SRAMs' typical-only timing views are estimates.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sample throughput | at least 275 MS/s | 275.03 MS/s | bench run `workload` | met |
-| Estimate latency | at most 400 cycles | 203 cycles | bench run `workload` | met |
-| Setup at SS, 0.909 ns, OCV | slack at least 0 | +23.5 ps after placement, ideal clocks (estimate) | run 3 | open: no clock tree or routing yet |
-| Hold at SS and FF | slack at least 0 | not timed | | open |
-| Insertion delay, unscheduled core_clk sinks | at most 350 ps | no clock tree yet | | open |
-| Skew, unscheduled core_clk sinks | at most 80 ps | no clock tree yet | | open |
-| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | no schedule built yet | | open |
-| Hold buffers | under 10% of cell area | not built | | open |
-| SLVT share | at most 32% of cells | 4.4% after synthesis | run 3 | met so far |
+| Sample throughput | at least 275 MS/s | 275.03 MS/s | bench `workload` at 2372539 | met |
+| Estimate latency | at most 400 cycles | 203 cycles | bench `workload` at 2372539 | met |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +27.6 ps (estimate) | 5, sign-off on extracted parasitics | met |
+| Hold, functional mode, SS/TT/FF | slack at least 0 | met | 5, sign-off | met |
+| Hold, shift mode | slack at least 0 | -178 ps at SS in sign-off; +12.7 ps at FF after the fix, on the tree | 5, then 4 | open: fixed in the flow, not yet signed off |
+| Insertion delay, unscheduled core_clk sinks | at most 350 ps | 347.5 ps at the tree, 351.9 ps on global routes | 4 | open by 1.9 ps |
+| Skew, unscheduled core_clk sinks | at most 80 ps | 31.8 ps at the tree, 42.2 ps on global routes | 4 | met |
+| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | worst 9.8 ps (tree), 14 ps (global routes); largest offset 70 ps | 4 | met |
+| Hold buffers | under 10% of cell area | 5.0% | 4 | met |
+| SLVT share | at most 32% of cells | 4.0% | 4 | met |
 | Static IR drop | at most 2% a rail | not analysed | | open |
-| Utilisation at floorplan | 54%, 1.6:1 | 53.86%, 295.92 x 184.95 um core | run 3 | met |
-| Cells | about 50,000 planned, 100,000 ceiling | 83,058 synthesized, 87,252 placed | run 3 | within the ceiling, above the estimate (runs/r01_first_synthesis.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 | sign-off mutants at 1201031 | open, see below |
+| Routing | no router marker, DRC and LVS clean | 486 router markers; no GDS yet | 5 | open |
+| Utilisation at floorplan | 54%, 1.6:1 | 53.86%, core 295.92 x 184.95 um, die 300.24 x 189.27 um | 3 | met |
+| Cells | about 50,000 planned, 100,000 ceiling | 83,058 synthesized, 98,901 after the tree | 3, 4 | within the ceiling, above the estimate (runs/r01_first_synthesis.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off at 6e81adc | met |
+| Coverage | 90% of lines and branches | passes | sign-off at 6e81adc | met |
 
-The block is not signed off. It has been taken through global placement;
-clock tree, routing, sign-off in both modes and the skew schedule are the
-next work. What is closed and what is open:
+The block is not signed off. It has been routed once, and sign-off of its
+timing and layout has run on that layout (run 5). What is closed and what is
+open:
 
 - Closed: the specification, the interface description and the design
   review (`doc/`); the full RTL with ROWS = 4; the reference model and the
-  self-checking testbench, whose eleven runs pass in sign-off's bench check;
-  constraints for the functional and shift modes; the flow through global
-  placement with scan chains, its floorplan check and the equivalence check
-  of the placed netlist; the early sign-off of constraints and taps.
-- Open: clock tree with the skew schedule, routing, GDS and the hand-off
-  views; sign-off of timing, layout, power, IR drop, DRC and LVS; coverage;
-  the mutation bar (one mutant short over all modules at the last count);
-  the project's own scripts for skew, schedule, hold-buffer area and IR.
-  `signoff/pending` lists every open sign-off item with its reason.
+  self-checking testbench (twelve runs), with coverage and mutants passing;
+  constraints for the functional and shift modes; clock-domain crossings,
+  structure, equivalence and the register check against the RTL, run on the
+  placed netlist; the flow through global placement with scan chains, its
+  floorplan check, the equivalence check of the placed netlist, the scan
+  shift check and the reset check; the clock tree with the skew schedule
+  (`flow/skew_schedule.csv`) and its own checks.
+- Open: a clean detailed route (router markers at two accumulator banks),
+  end caps under the macro halos, port buffers, shift-mode hold in sign-off,
+  the last 1.9 ps of insertion delay; the GDS merge and the hand-off views;
+  DRC, LVS, power and IR drop; the whole sign-off run and RTL freeze.
+  `signoff/pending` lists every open sign-off item with its figure.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, the equivalence check of the placed netlist, the early sign-off, and the floorplan check |
-| `make synth`, `make place` | synthesis, and the flow through global placement (`build/flow/`) |
+| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan check, the equivalence check of the placed netlist, the scan shift and reset checks, and the early sign-off |
+| `make synth`, `make place`, `make cts`, `make route` | synthesis, and the flow through global placement, the clock tree and routing (`build/flow/`) |
+| `make check-clock`, `make check-schedule`, `make check-cells` | insertion and skew, the skew schedule, hold-buffer area and the SLVT share |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make check-scan` | shift through all 16 scan chains of the placed netlist in the simulator |
 | `make check-reset-x` | the RTL from an all-X start through reset, with every output port known |
