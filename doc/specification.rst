@@ -417,6 +417,27 @@ tree. Early offsets are sized for hold at FF and checked for setup at SS. No
 offset exceeds 120 ps at either corner, and each achieved arrival must lie
 within 15 ps of its plan.
 
+The schedule is the file ``flow/skew_schedule.csv``, which the clock tree
+stage reads. Offsets count from the mean arrival of the unscheduled core_clk
+registers. They were taken from the slacks of the first built tree (run 4),
+with each SRAM clock pin read on its nearest leaf net.
+
+=================  ========  ===========  =================================================
+Sinks              Role      SS / FF ps   Reason
+=================  ========  ===========  =================================================
+history banks      early     -42 / -25    write-data hold at FF was -17 ps on the tree
+template bank      early     -70 / -50    the read to the row-0 sign select had 5 ps
+accumulator read   early     -58 / -40    the read to the 16-bit add had 40 ps
+accumulator write  on tree   0 / 0        its write-data hold is left to hold repair
+delay banks        early     -42 / -30    hold at FF was -18 ps, with 300 ps of setup
+peak lists         late      +20 / +12    paths into the lists had 70 ps, out 13.5 ps
+=================  ========  ===========  =================================================
+
+The compare, select and shift of a list runs from list register to list
+register, so it gains nothing from the late clock. The offset only moves
+slack from the paths that leave the lists to those that enter them, so it
+is kept small.
+
 Power
 -----
 
