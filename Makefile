@@ -229,6 +229,13 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place cts route broken equiv \
 	  cell_models scan_shift reset_x)
 
+# Sign-off of the level
+# The whole run takes about half an hour; its verdict and the project's own
+# checks of the tree, the schedule, the cell mix, scan and reset come first.
+.PHONY: signoff
+signoff: route check-clock check-schedule check-cells check-scan check-reset-x
+	signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS)
+
 # Placement picture for the README
 LEF_DIR      := $(PLATFORM_DIR)/lef
 picture: $(PLACE_OK)
