@@ -230,8 +230,7 @@ clean-flow:
 	  cell_models scan_shift reset_x)
 
 # Sign-off of the level
-# The whole run takes about half an hour; its verdict and the project's own
-# checks of the tree, the schedule, the cell mix, scan and reset come first.
+# Run the project's own checks first, then the whole sign-off run.
 .PHONY: signoff
 signoff: route check-clock check-schedule check-cells check-scan check-reset-x
 	signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS)
