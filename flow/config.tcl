@@ -59,7 +59,10 @@ namespace eval cfg {
     variable template_gap 4.32
 
     # Accumulator banks
-    variable accum_gap    6.48
+    # Each bank's west pins need a clear strip in front of them, so the
+    # banks stand two halos and a keep-out apart.
+    variable accum_gap    12.96
+    variable accum_keepout 3.24
     variable accum_template_gap 10.8
 
     # Delay banks
@@ -69,7 +72,6 @@ namespace eval cfg {
 
     # Soft blockages at channel mouths
     variable mouth_depth   6.48
-    variable mouth_density 0.5
 
     # Taps
     # ASAP7 needs every cell within 30 um of a tap.

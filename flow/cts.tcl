@@ -60,13 +60,26 @@ proc unbuffer {net port_net} {
         odb::dbNet_destroy $out
     }
 }
+
+# Step past a port buffer
+proc past_port_buffer {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return $net }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match port_buffer* [$inst getName]]} { return $net }
+    return [[$inst findITerm Y] getNet]
+}
+
 set core_port_net [[$block findBTerm core_clk] getNet]
 unbuffer $core_port_net $core_port_net
 
 # The scan clock runs from the south edge to the three clock muxes under
 # the north pins. Buffer that trunk with the tree's cells.
 set scan_term [$block findBTerm scan_clk]
-set scan_net [$scan_term getNet]
+set scan_net [past_port_buffer [$scan_term getNet]]
 set scan_box [$scan_term getBBox]
 set scan_x [flow::um [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
 set scan_y [flow::um [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]]
@@ -117,7 +130,7 @@ dict for {name net} $late_drivers {
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { sta::db_to_sta_pin $iterm } else continue }]
     set before [[$driver getMaster] getName]
     set best [list [lindex [flow::spread [flow::arrivals $loads ss]] 3] $before]
-    foreach master {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    foreach master {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
         $driver swapMaster [$db findMaster $master]
         set latest [lindex [flow::spread [flow::arrivals $loads ss]] 3]
         if {$latest < [lindex $best 0] - 1.0} { set best [list $latest $master] }

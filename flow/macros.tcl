@@ -81,9 +81,11 @@ if {$ah + 2 * $cfg::halo_y > $band_hi - $band_lo} {
 set ay [flow::snap_down [expr {($band_lo + $band_hi - $ah) / 2.0}] $ygrid]
 set pitch [expr {$aw + $cfg::accum_gap}]
 set ax_last [expr {$tx - $cfg::accum_template_gap - $aw}]
+set accum_x {}
 foreach k {0 1 2 3} inst $accum {
     set x [flow::snap_down [expr {$ax_last - (3 - $k) * $pitch}] $xgrid]
     put $inst $x $ay R0
+    lappend accum_x $x
 }
 
 # Place the delay banks
@@ -110,8 +112,10 @@ tapcell -distance $cfg::tap_distance -tapcell_master $cfg::tap_master -endcap_ma
     -halo_width_x $cfg::halo_x -halo_width_y $cfg::halo_y
 
 # Block the channel mouths
-# Soft blockages keep the placer thin there, leaving room for the wires that
-# leave each channel and for the buffers of later repair.
+# Soft blockages keep the global placer out, leaving room for the wires
+# that leave each channel, while the legaliser and later repair may still
+# use the rows. A blockage with a density limit would count as hard for the
+# legaliser and its check, which then reject the end caps in those rows.
 set d $cfg::mouth_depth
 dict for {c box} $tiles {
     lassign $box x0 x1 y0 y1
@@ -120,12 +124,27 @@ dict for {c box} $tiles {
     } else {
         set region [list $x0 $y1 $x1 [expr {$y1 + $d}]]
     }
-    create_blockage -region $region -max_density [expr {int(100 * $cfg::mouth_density)}]
+    create_blockage -region $region -soft
 }
 set dx0 [expr {$xa + $dw}]
 set dx1 $xb
-create_blockage -region [list $dx0 [expr {$ylo - $d}] $dx1 $ylo] -max_density [expr {int(100 * $cfg::mouth_density)}]
-create_blockage -region [list $dx0 [expr {$yhi + $dh}] $dx1 [expr {$yhi + $dh + $d}]] -max_density [expr {int(100 * $cfg::mouth_density)}]
+create_blockage -region [list $dx0 [expr {$ylo - $d}] $dx1 $ylo] -soft
+create_blockage -region [list $dx0 [expr {$yhi + $dh}] $dx1 [expr {$yhi + $dh + $d}]] -soft
+
+# Clear the accumulator pin edges
+# The banks' M4 supply straps start 0.024 um east of their M4 pins, so a
+# via dropped onto a pin shorts or crowds them. An M5 obstruction over the
+# pin column leaves only the clean way in, on M4 from the west, and a soft
+# blockage beyond the halo keeps the placer's cells off those M4 tracks.
+set block [ord::get_db_block]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set ay1 [expr {$ay + $ah}]
+foreach x $accum_x {
+    set x0 [expr {$x - $cfg::halo_x - $cfg::accum_keepout}]
+    create_blockage -region [list $x0 [expr {$ay - $cfg::halo_y}] [expr {$x - $cfg::halo_x}] [expr {$ay1 + $cfg::halo_y}]] -soft
+    odb::dbObstruction_create $block $m5 [flow::dbu [expr {$x - 0.072}]] [flow::dbu $ay] \
+        [flow::dbu [expr {$x + 0.1}]] [flow::dbu $ay1]
+}
 
 # Check the macros
 set boxes {}

@@ -11,15 +11,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard-cell grid
-# The M9 straps are the block's supply pins.
+# The M9 straps are the block's supply pins. Wires over 1 um wide on M8 and
+# M9 need 1.0 um to their neighbours over a long run, not the 0.8 of the
+# narrow ones.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6  -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6  -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6  -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6  -offset 3.0
 
 # Connect the layers
 # The vias between M6 and M7 need a cut pitch of 0.078 (V6 spacing), and

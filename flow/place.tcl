@@ -9,6 +9,36 @@ set dir [flow::stage_dir place]
 # Place, stitch the chains, place again
 global_placement -timing_driven -density $cfg::place_density
 flow::stitch_chains $dir/scan_chains.txt
+
+# Buffer the ports
+# buffer_ports leaves out the clock inputs and the inputs held by case
+# analysis in the functional mode, but these switch too (scan_clk, scan_en,
+# test_mode), so each gets a buffer of its own beside its pin. core_clk
+# alone drives its clock mux directly: a buffer there adds to the insertion
+# of every core register, which is already at its 350 ps limit.
+buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] eq "core_clk"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [$bterm getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer_$name -net_name ${name}_buffered
+    incr port_buffers
+}
+flow::note "$port_buffers inputs buffered beside buffer_ports"
+
 global_placement -incremental -timing_driven -density $cfg::place_density
 
 # Report timing at the slow corner
