@@ -69,3 +69,13 @@ the fix of each run that decided something.
      - 486 router markers
      - 15,821
      - r06_routed_signoff.rst
+   * - 6
+     - edb2a40
+     - detailed route
+     - +35.7 (global route)
+     - 0
+     - -0.6 at FF (global route)
+     - 0
+     - 0
+     - 16,081
+     - r05_routing.rst
