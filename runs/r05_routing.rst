@@ -110,7 +110,8 @@ Not checked in this run
   381.3 ps. The tree needs its own run.
 * Hold at FF on the global routes is -0.6 ps, so the hold repair after the
   tree needs a margin for the routes.
-* Of the layout checks of sign-off on the routed design, placement passed
-  (4 of 4 items, ``check_placement`` included). The electrical check, and
-  with it the port buffers, was not run on this layout.
+* Of the layout checks of sign-off on the routed design, placement (4 of 4
+  items, ``check_placement`` included) and routing (6 of 6) passed. The
+  electrical check, and with it the port buffers, was not run on this
+  layout.
 * Timing with extracted parasitics, and equivalence of the routed netlist.
