@@ -12,10 +12,12 @@ daisy-chained register ring and stamped with station time.
 
 ![Placed design, cells coloured by unit](doc/figures/placed.png)
 
-The picture shows the placed design of run 3 (commit a5b23ce): history banks
-(dark blue) on the north and south edges of the west part, the correlator
-(red) in the middle band, the four accumulator banks (purple), the template
-bank (dark red) and the two columns of delay banks (grey) at the east edge.
+The picture shows the placed design at commit edb2a40 (`make place`, then
+`make picture`): history banks (dark blue) on the north and south edges of
+the west part, the correlator (red) in the middle band with its four
+accumulator banks (purple), the template bank (dark red), the peak lists and
+estimator (pink), the frequency searches (green) and the two columns of
+delay banks (grey) at the east edge.
 
 ## Targets and results
 
