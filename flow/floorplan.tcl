@@ -9,7 +9,19 @@ if {![file exists $netlist]} { flow::fail "no synthesized netlist ($netlist); ru
 flow::load_netlist $netlist
 
 # Size the core
+# Every flop counts at the size of its scan twin, which the scan stage swaps
+# in, so the outline is that of the scan netlist.
 lassign [flow::cell_areas] std_area macro_area
+set per [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $cfg::scan_swap [$master getName]]} continue
+    set twin [[ord::get_db] findMaster [dict get $cfg::scan_swap [$master getName]]]
+    set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $per / $per}]
+}
+flow::note [format "synthesized cells %.1f um2, %.1f um2 more with scan flops" $std_area $scan_growth]
+set std_area [expr {$std_area + $scan_growth}]
 if {abs($macro_area - $cfg::macro_area_expected) > 1.0} {
     flow::fail "macro area [format %.1f $macro_area] um2, the specification has $cfg::macro_area_expected"
 }

@@ -1,12 +1,13 @@
 # Floorplan and scan check
 
 # Find the inputs
-# FLOORPLAN_DEF and PLACED_DEF can name other DEFs than the build's own.
+# FLOORPLAN_DEF, SCAN_DEF and PLACED_DEF can name other DEFs than the build's own.
 set root $::env(FLOW_ROOT)
 source $root/flow/config.tcl
 set platform $::env(PLATFORM_DIR)
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root/build/flow"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build/floorplan/$cfg::top.def"}]
+set scan_def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$build/scan/$cfg::top.def"}]
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build/place/$cfg::top.def"}]
 
 # Report one line a check
@@ -21,7 +22,7 @@ proc check {what ok good bad} { if {$ok} { pass $what $good } else { fail $what 
 
 # Read the placed design
 # The SS Liberty and the SDC give the clock domains of the scan check.
-foreach file [list $floorplan_def $placed_def] {
+foreach file [list $floorplan_def $scan_def $placed_def] {
     if {![file exists $file]} { puts "FAIL  input    $file is missing"; exit 1 }
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -45,14 +46,11 @@ proc um {v} { global per; expr {double($v) / $per} }
 proc area_of {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
 # Check the outline
-# Utilisation and aspect are taken from the floorplan stage's DEF, with the
-# rows before the cut round the macros.
+# The rows come from the floorplan stage's DEF, before the cut round the
+# macros, and the cell areas from the scan netlist after the flop swap.
 set dbu_fp 1000
 set rx0 1e30; set ry0 1e30; set rx1 -1e30; set ry1 -1e30
 set db [ord::get_db]
-set std 0.0
-set macro 0.0
-set in_components 0
 set fh [open $floorplan_def]
 while {[gets $fh line] >= 0} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} { set dbu_fp $value; continue }
@@ -61,8 +59,15 @@ while {[gets $fh line] >= 0} {
         set ry0 [expr {min($ry0, $y)}]
         set rx1 [expr {max($rx1, $x + $n * $cfg::site_width * $dbu_fp)}]
         set ry1 [expr {max($ry1, $y + $cfg::row_height * $dbu_fp)}]
-        continue
     }
+}
+close $fh
+set std 0.0
+set macro 0.0
+set scan_flops 0
+set in_components 0
+set fh [open $scan_def]
+while {[gets $fh line] >= 0} {
     if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
     if {[string match "END COMPONENTS*" $line]} { set in_components 0; continue }
     if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
@@ -72,10 +77,12 @@ while {[gets $fh line] >= 0} {
             set macro [expr {$macro + [area_of $m]}]
         } elseif {[string match CORE* [$m getType]] && [$m getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
             set std [expr {$std + [area_of $m]}]
+            if {[string match SDF* $master]} { incr scan_flops }
         }
     }
 }
 close $fh
+if {!$scan_flops} { fail outline "no scan flops in $scan_def" }
 set core_w [expr {($rx1 - $rx0) / $dbu_fp}]
 set core_h [expr {($ry1 - $ry0) / $dbu_fp}]
 if {$core_w <= 0 || $core_h <= 0} {
@@ -84,8 +91,8 @@ if {$core_w <= 0 || $core_h <= 0} {
     set util [expr {($std + $macro) / ($core_w * $core_h)}]
     set aspect [expr {$core_w / $core_h}]
     check outline [expr {abs($util - $cfg::utilisation) <= $cfg::utilisation_tol}] \
-        [format "utilisation %.2f%% at the floorplan (%.0f + %.0f um2 over %.0f um2)" [expr {100 * $util}] $std $macro [expr {$core_w * $core_h}]] \
-        [format "utilisation %.2f%% at the floorplan, target %.0f%% +/- %.0f" [expr {100 * $util}] [expr {100 * $cfg::utilisation}] [expr {100 * $cfg::utilisation_tol}]]
+        [format "utilisation %.2f%% of the scan netlist (%.0f + %.0f um2 over %.0f um2)" [expr {100 * $util}] $std $macro [expr {$core_w * $core_h}]] \
+        [format "utilisation %.2f%% of the scan netlist, target %.0f%% +/- %.0f" [expr {100 * $util}] [expr {100 * $cfg::utilisation}] [expr {100 * $cfg::utilisation_tol}]]
     check outline [expr {abs($aspect - $cfg::aspect) <= $cfg::aspect_tol && $core_w > $core_h}] \
         [format "core %.3f x %.3f um, aspect %.3f, long side east-west" $core_w $core_h $aspect] \
         [format "core %.3f x %.3f um, aspect %.3f, target %.2f with the long side east-west" $core_w $core_h $aspect $cfg::aspect]
