@@ -36,9 +36,23 @@ flow::note "[llength $freed] SRAM clock pins taken off the tree"
 # The tree builder's own options (a bound on skew) come from the tool layer
 # in CTS_ARGS. Without a bound it spends skew on the data paths.
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
+# The tree is built of SLVT buffers, which keep the insertion of the far
+# corner under 350 ps on the 1.6:1 outline. They are about 1,300 cells,
+# well inside the SLVT share.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_size 32 -apply_ndr none {*}$tree_options
+
+# Swap the clock gates for their SLVT twins
+# Every gated register has one on its clock path.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(ICGx\d+)_ASAP7_75t_L$} $name -> size]} continue
+    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+    incr swapped
+}
+flow::note "$swapped clock gates swapped for SLVT"
 
 # The tree builder buffers the short net from core_clk to the two inputs of
 # its clock mux, which costs about 40 ps of insertion for nothing. Remove
@@ -75,6 +89,17 @@ proc past_port_buffer {net} {
 
 set core_port_net [[$block findBTerm core_clk] getNet]
 unbuffer $core_port_net $core_port_net
+
+# Buffer the core_clk port
+# The port buffer stands beside the pin and drives the clock mux alone.
+# An SLVT cell keeps its delay out of the 350 ps insertion budget.
+set core_term [$block findBTerm core_clk]
+set core_box [$core_term getBBox]
+set port_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$core_port_net getName] \
+    -location [list [flow::um [expr {([$core_box xMin] + [$core_box xMax]) / 2}]] \
+                    [flow::um [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]] \
+    -buffer_name port_buffer_core_clk -net_name core_clk_buffered]
+set core_port_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
 
 # The scan clock runs from the south edge to the three clock muxes under
 # the north pins. Buffer that trunk with the tree's cells.
@@ -375,7 +400,7 @@ foreach group $schedule {
 # The timing repair must leave the trees and the offsets as they are.
 set kept 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|skew_|scan_clk_trunk|shift_balance)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf_|skew_|scan_clk_trunk|shift_balance|port_buffer_core_clk)} [$inst getName]]} continue
     set_dont_touch [sta::db_to_sta_inst $inst]
     set_dont_touch [sta::db_to_sta_net [[$inst findITerm Y] getNet]]
     incr kept
