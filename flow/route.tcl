@@ -79,6 +79,19 @@ if {$overflow > 0 || $setup_ss eq "" || $setup_ss < -10.0} {
     flow::fail "global route not fit for detailed routing (overflow markers $overflow, setup slack at ss $setup_ss ps)"
 }
 
+# ---- fill ----
+# Decap and filler cells fill every gap in the rows before detailed routing,
+# so the router sees their rails and the GDS has no empty site. Each flavour
+# has its own fill, because a gap takes the implant of its neighbours.
+set fill_masters {}
+foreach vt $cfg::vts {
+    foreach size {10 6 4 2 1} { lappend fill_masters DECAPx${size}_ASAP7_75t_$vt }
+    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_masters
+global_connect
+if {[catch {check_placement -verbose} message]} { flow::fail "placement is not legal after fill: $message" }
+
 # ---- detailed route ----
 detailed_route -output_drc $dir/drc.rpt -verbose 1
 check_antennas -report_file $dir/antenna.rpt
