@@ -35,7 +35,21 @@ SCAN_OUTPUTS := scan_out
 
 FUNC_SDC     := $(ROOT)/constraints/func.sdc
 SHIFT_SDC    := $(ROOT)/constraints/shift.sdc
-FLOW_TCL     := $(wildcard $(ROOT)/flow/*.tcl)
+
+# Content stamps
+# A step reruns when the content of one of its inputs changes, not its date,
+# because every checkout lays the files anew. Each input has a stamp in the
+# build folder that is rewritten only when the file's checksum changes.
+STAMPS       := $(BUILD)/stamps
+stamps        = $(patsubst $(ROOT)/%,$(STAMPS)/%.sum,$(abspath $(1)))
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $(ROOT)/$*); if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+.PHONY: FORCE
+FORCE:
+
+# Scripts that every layout stage reads
+FLOW_COMMON  := $(ROOT)/flow/setup.tcl $(ROOT)/flow/config.tcl $(FUNC_SDC)
 
 include $(ROOT)/tools/tools.mk
 
@@ -54,7 +68,7 @@ SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NET)
 
-$(SYNTH_NET): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) | check-rtl
+$(SYNTH_NET): $(call stamps,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)) | check-rtl
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -65,9 +79,10 @@ check-rtl:
 
 # Layout stages
 # Each stage starts from the database of the one before and saves its own
-# database and DEF in $(BUILD)/<stage>. Usage: $(call stage,name,inputs)
+# database and DEF in $(BUILD)/<stage>.
+# Usage: $(call stage,name,earlier results,scripts beside flow/name.tcl)
 define stage
-$(BUILD)/$(1)/$(TOP).odb: $(2) $(FLOW_TCL) $(FUNC_SDC)
+$(BUILD)/$(1)/$(TOP).odb: $(2) $(call stamps,$(ROOT)/flow/$(1).tcl $(FLOW_COMMON) $(3))
 	@mkdir -p $(BUILD)/$(1)
 	$(PNR_RUN) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 $(1): $(BUILD)/$(1)/$(TOP).odb
@@ -78,14 +93,14 @@ $(eval $(call stage,macros,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call stage,pins,$(BUILD)/macros/$(TOP).odb))
 $(eval $(call stage,pdn,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(TOP).odb))
-$(eval $(call stage,place,$(BUILD)/scan/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/scan/$(TOP).odb,$(ROOT)/flow/stitch.tcl))
 
 # Check the placed design
 # A fault stops `make place` but keeps the database for a look. Only the
 # stamp is missing.
 PLACE_OK     := $(BUILD)/place/checks.ok
 place: $(PLACE_OK)
-$(PLACE_OK): $(BUILD)/place/$(TOP).odb $(SHIFT_SDC) $(FLOW_TCL)
+$(PLACE_OK): $(BUILD)/place/$(TOP).odb $(call stamps,$(SHIFT_SDC) $(FLOW_COMMON) $(ROOT)/flow/verify.tcl $(ROOT)/flow/checks.tcl)
 	rm -f $@
 	CHECK_MODE=func  $(PNR_RUN) $(ROOT)/flow/verify.tcl 2>&1 | tee $(BUILD)/place/verify.func.log
 	CHECK_MODE=shift $(PNR_RUN) $(ROOT)/flow/verify.tcl 2>&1 | tee $(BUILD)/place/verify.shift.log
@@ -131,7 +146,7 @@ equivalence-broken: $(PLACE_OK)
 # Scan shift check
 # The kit's Verilog models are RVT only, so the LVT and SLVT cells of the
 # netlist get renamed copies of them in the build folder.
-.PHONY: check-scan check-scan-broken check-reset-x check-reset-x-broken
+.PHONY: check-scan check-scan-final check-scan-broken check-reset-x check-reset-x-broken
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS  := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
@@ -159,6 +174,14 @@ check-scan: $(PLACE_OK) $(CELL_COPIES)
 	$(call scan_files,$(PLACED_NET),$(SCAN_DIR))
 	$(SIM_NETLIST_RUN) scan_shift_tb $(SCAN_DIR)/files.f $(SCAN_DIR)/scan_shift.log SCAN
 	@echo "check-scan: PASS"
+
+# The same shift through the final netlist, with its clock tree and its
+# hold buffers in the chains
+SCAN_FINAL_DIR := $(BUILD)/scan_shift_final
+check-scan-final: $(BUILD)/final/$(TOP).odb $(CELL_COPIES)
+	$(call scan_files,$(FINAL_DIR)/$(TOP).v,$(SCAN_FINAL_DIR))
+	$(SIM_NETLIST_RUN) scan_shift_tb $(SCAN_FINAL_DIR)/files.f $(SCAN_FINAL_DIR)/scan_shift.log SCAN
+	@echo "check-scan-final: PASS"
 
 # The check must fail on bad chains: a copy of the placed netlist with two
 # flops of chain 7 exchanged, which keeps its length and inversion, and chain
@@ -203,19 +226,135 @@ check-reset-x-broken: | check-rtl
 # flow/cts.tcl reads the checked placement and the skew schedule, and
 # flow/route.tcl reads the tree.
 SKEW_SCHEDULE := $(ROOT)/flow/skew_schedule.csv
-$(eval $(call stage,cts,$(PLACE_OK) $(SKEW_SCHEDULE) $(SHIFT_SDC)))
-$(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb))
+$(eval $(call stage,cts,$(PLACE_OK),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE) $(SHIFT_SDC)))
+$(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb,$(ROOT)/flow/schedule.tcl))
 .PHONY: cts route check-clock check-schedule check-cells
 
+# Schedule trim on the routed layout
+# The routed stage's parasitics come from a session of their own, and the
+# eco stage gives each offset buffer the flavour that brings its sink
+# nearest the plan on those wires.
+ECO_SPEF     := $(BUILD)/eco/route.spef
+$(ECO_SPEF): $(BUILD)/route/$(TOP).odb $(call stamps,$(ROOT)/flow/extract.tcl $(FLOW_COMMON))
+	@mkdir -p $(@D)
+	EXTRACT_FROM=route $(PNR_RUN) $(ROOT)/flow/extract.tcl 2>&1 | tee $(BUILD)/eco/extract.log
+$(eval $(call stage,eco,$(ECO_SPEF),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE)))
+.PHONY: eco
+
+# Final layout and hand-off views
+# The final stage writes the netlist, the SPEF and the constraints of both
+# modes from the routed database. GDS, LEF and one Liberty view a corner
+# follow, each from a session of its own.
+FINAL_FROM   ?= eco
+FINAL_DIR    := $(BUILD)/final
+VIEWS_DIR    := $(BUILD)/views
+export FINAL_FROM
+$(eval $(call stage,final,$(BUILD)/$(FINAL_FROM)/$(TOP).odb,$(SHIFT_SDC)))
+
+# Stream the layout
+# The merge fills each cell from the kit's GDS. The memories have no layout
+# in the kit, so they stay empty cells that carry their LEF name, and
+# sign-off treats them as black boxes.
+KLAYOUT_LYT  := $(FINAL_DIR)/klayout.lyt
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                $(foreach macro,$(sort $(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
+.PHONY: final gds views handoff
+
+$(KLAYOUT_LYT): $(BUILD)/final/$(TOP).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(FINAL_DIR)
+
+$(FINAL_GDS): $(BUILD)/final/$(TOP).odb $(KLAYOUT_LYT)
+	cd $(FINAL_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/stream.log
+	@if grep -q '^\[ERROR\]' $(FINAL_DIR)/stream.log; then echo "the GDS merge reported errors"; rm -f $@; exit 1; fi
+
+gds: $(FINAL_GDS)
+
+# Write the views
+# The views' SDC leaves out the driving cell of the inputs: the level above
+# drives them itself.
+VIEW_SDC     := $(VIEWS_DIR)/func.sdc
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_LEF     := $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEW_SDC): $(call stamps,$(FUNC_SDC))
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb $(VIEW_SDC) $(call stamps,$(ROOT)/flow/views.tcl $(FLOW_COMMON))
+	VIEW=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) $(ROOT)/flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/view_$*.log
+
+$(VIEW_LEF): $(BUILD)/final/$(TOP).odb $(VIEW_SDC) $(call stamps,$(ROOT)/flow/views.tcl $(FLOW_COMMON))
+	VIEW=lef VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) $(ROOT)/flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/view_lef.log
+
+views: $(VIEW_LIBS) $(VIEW_LEF)
+
+# Collect the hand-off
+# GDS, LEF, Liberty at each corner, netlist, SPEF, the constraints of both
+# modes as written and as the timer holds them, and the skew schedule with
+# each scheduled sink's planned and achieved arrival.
+HANDOFF_DIR  := $(ROOT)/build/handoff
+handoff: $(FINAL_GDS) views check-schedule
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef \
+	   $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) \
+	   $(CHECK_DIR)/check_schedule.log $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
 # Check the tree, the schedule and the cell mix
-check-clock: $(BUILD)/cts/$(TOP).odb
-	$(PNR_RUN) $(ROOT)/scripts/check_clock.tcl 2>&1 | tee $(BUILD)/cts/check_clock.log
+# They read the final DEF with its extracted parasitics.
+CHECK_DIR    := $(BUILD)/checks
+CHECK_ENV     = CHECK_DEF=$(FINAL_DIR)/$(TOP).def CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef
+FINAL_ODB    := $(BUILD)/final/$(TOP).odb
+.PHONY: check-clock-broken check-schedule-broken check-cells-broken
 
-check-schedule: $(BUILD)/cts/$(TOP).odb $(SKEW_SCHEDULE)
-	$(PNR_RUN) $(ROOT)/scripts/check_schedule.tcl 2>&1 | tee $(BUILD)/cts/check_schedule.log
+check-clock: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) $(PNR_RUN) $(ROOT)/scripts/check_clock.tcl 2>&1 | tee $(CHECK_DIR)/check_clock.log
 
-check-cells: $(BUILD)/cts/$(TOP).odb
-	$(PNR_RUN) $(ROOT)/scripts/check_cells.tcl 2>&1 | tee $(BUILD)/cts/check_cells.log
+check-schedule: $(FINAL_ODB) $(SKEW_SCHEDULE)
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) $(PNR_RUN) $(ROOT)/scripts/check_schedule.tcl 2>&1 | tee $(CHECK_DIR)/check_schedule.log
+
+check-cells: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) $(PNR_RUN) $(ROOT)/scripts/check_cells.tcl 2>&1 | tee $(CHECK_DIR)/check_cells.log
+
+# Each check must fail on a bad input
+# check_clock: the final DEF with the clock root buffer cut to the smallest
+# size. check_schedule: a schedule that plans the template bank 40 ps
+# earlier than the tree was built for. check_cells: the final DEF with every
+# RVT cell turned into its SLVT twin.
+CHECK_BROKEN := $(BUILD)/broken/checks
+# Usage: $(call must_fail,name,environment)
+define must_fail
+	@status=0; $(2) $(PNR_RUN) $(ROOT)/scripts/$(1).tcl > $(CHECK_BROKEN)/$(1).log 2>&1 || status=$$?; \
+	 grep -E '^(PASS|FAIL)|^$(1):' $(CHECK_BROKEN)/$(1).log; \
+	 if [ $$status -ne 1 ]; then echo "$(1) did not reject the bad input (exit $$status)"; exit 1; fi
+	@echo "$(1) rejects the bad input, as it should"
+endef
+
+check-clock-broken: $(FINAL_ODB)
+	@mkdir -p $(CHECK_BROKEN)
+	sed -E '0,/^( - clkbuf_0_\S+ )BUFx\S+/s//\1BUFx2_ASAP7_75t_L/' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/clock.def
+	@if cmp -s $(FINAL_DIR)/$(TOP).def $(CHECK_BROKEN)/clock.def; then echo "no clock root buffer in the DEF"; exit 1; fi
+	$(call must_fail,check_clock,CHECK_DEF=$(CHECK_BROKEN)/clock.def CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef)
+
+check-schedule-broken: $(FINAL_ODB)
+	@mkdir -p $(CHECK_BROKEN)
+	sed -E 's/^(template,.*,early,)-?[0-9.]+,-?[0-9.]+$$/\1-110,-90/' $(SKEW_SCHEDULE) > $(CHECK_BROKEN)/skew_schedule.csv
+	@if cmp -s $(SKEW_SCHEDULE) $(CHECK_BROKEN)/skew_schedule.csv; then echo "no template row in the schedule"; exit 1; fi
+	$(call must_fail,check_schedule,$(CHECK_ENV) SKEW_SCHEDULE=$(CHECK_BROKEN)/skew_schedule.csv)
+
+check-cells-broken: $(FINAL_ODB)
+	@mkdir -p $(CHECK_BROKEN)
+	sed -E 's/(^ - \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/cells.def
+	$(call must_fail,check_cells,CHECK_DEF=$(CHECK_BROKEN)/cells.def)
 
 # Hand the placed DEF to the early sign-off
 # signoff run signoff/fsync.toml --early build/flow/place/placed.def
@@ -226,14 +365,27 @@ $(EARLY_DEF): $(PLACE_OK)
 	@echo "placed DEF: $@"
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place cts route broken equiv \
-	  cell_models scan_shift reset_x)
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place cts route final views checks \
+	  broken equiv cell_models scan_shift scan_shift_final reset_x stamps) $(HANDOFF_DIR)
 
 # Sign-off of the level
-# Run the project's own checks first, then the whole sign-off run.
-.PHONY: signoff
-signoff: route check-clock check-schedule check-cells check-scan check-reset-x
-	signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS)
+# The sign-off command judges the final layout first. The project's own
+# checks follow, every one of them even when one fails, and each is run once
+# on a bad input as well. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff own-checks
+SIGNOFF_FLAGS ?=
+OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
+                check-floorplan-broken check-scan-broken check-reset-x-broken \
+                check-clock-broken check-schedule-broken check-cells-broken
+signoff: handoff
+	@status=0; \
+	 signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	 $(MAKE) --no-print-directory -k own-checks || status=1; \
+	 if [ $$status -ne 0 ]; then echo "signoff: the level is not signed off, see the lines above"; fi; \
+	 exit $$status
+
+own-checks: $(OWN_CHECKS)
+	@echo "own checks: $(words $(OWN_CHECKS)) passed"
 
 # Placement picture for the README
 LEF_DIR      := $(PLATFORM_DIR)/lef

@@ -1,7 +1,7 @@
 # Cell mix check: hold buffers and SLVT
 
 source [file join $::env(FLOW_ROOT) flow setup.tcl]
-set def [expr {[info exists ::env(CTS_DEF)] ? $::env(CTS_DEF) : [file join $flow::build cts $flow::top.def]}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : [file join $flow::build final $flow::top.def]}]
 if {![file exists $def]} { puts "FAIL  input  $def is missing"; exit 1 }
 
 set hold_share_limit 10.0

@@ -2,7 +2,7 @@
 
 source [file join $::env(FLOW_ROOT) flow setup.tcl]
 source [file join $::env(FLOW_ROOT) flow schedule.tcl]
-set def [expr {[info exists ::env(CTS_DEF)] ? $::env(CTS_DEF) : [file join $flow::build cts $flow::top.def]}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : [file join $flow::build final $flow::top.def]}]
 set schedule_file [expr {[info exists ::env(SKEW_SCHEDULE)] ? $::env(SKEW_SCHEDULE) : [file join $flow::root flow skew_schedule.csv]}]
 if {![file exists $def]} { puts "FAIL  input  $def is missing"; exit 1 }
 
@@ -16,10 +16,19 @@ read_def $def
 set ::clock_tree_built 1
 flow::after_load
 flow::routing_layers
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "check_clock: read $def"
+
+# Take the extracted parasitics of a routed layout, else estimate them from
+# the placement as the clock tree stage does
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file exists $spef]} { puts "FAIL  input  $spef is missing"; exit 1 }
+    foreach corner [dict keys $::cfg::corners] { read_spef -corner $corner $spef }
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+puts "check_clock: read $def [expr {$spef ne "" ? "and $spef" : "with estimated parasitics"}]"
 
 # unscheduled registers at each corner
 set schedule [flow::read_schedule $schedule_file]

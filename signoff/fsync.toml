@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/fsync.v"
-def = "build/flow/route/fsync.def"
+def = "build/flow/final/fsync.def"
 gds = "build/flow/final/fsync.gds"
 
 # Behavioural models of the kit's memories, at the kit's pin names

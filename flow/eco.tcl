@@ -1,0 +1,127 @@
+# Stage eco: trim the skew schedule on the routed layout
+
+# The offset buffers in front of each scheduled sink were sized on estimated
+# wires. Here each is given the flavour (LVT, RVT or SLVT) that brings the
+# sink nearest its plan on the extracted wires. A flavour keeps the cell's
+# footprint and pins, so no wire changes.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
+flow::begin eco
+set ::clock_tree_built 1
+flow::load_stage route
+set_propagated_clock [all_clocks]
+set dir [flow::stage_dir eco]
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach corner [dict keys $::cfg::corners] { read_spef -corner $corner $dir/route.spef }
+
+# Reference: mean arrival of the unscheduled registers
+set schedule [flow::read_schedule [file join $flow::root flow skew_schedule.csv]]
+set sinks [flow::unscheduled_sinks $schedule]
+foreach corner {ss ff} {
+    set tree_mean($corner) [lindex [flow::spread [flow::arrivals $sinks $corner]] 1]
+    flow::note [format "tree mean at %s: %.1f ps" $corner $tree_mean($corner)]
+}
+
+# Find the offset buffers in front of a set of pins
+# They are the cells named skew_* on the way back from the pins to the tree.
+proc offset_chain {pins} {
+    set chain {}
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    while {1} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match skew_* [$driver getName]]} break
+        set chain [linsert $chain 0 $driver]
+        set iterm [$driver findITerm A]
+    }
+    return $chain
+}
+
+# Worst distance of a set of pins from its targets at both corners
+proc error_of {pins target_ss target_ff} {
+    set ss [lindex [flow::spread [flow::arrivals $pins ss]] 1]
+    set ff [lindex [flow::spread [flow::arrivals $pins ff]] 1]
+    list [expr {max(abs($ss - $target_ss), abs($ff - $target_ff))}] $ss $ff
+}
+
+# Try every flavour of every buffer of a chain and keep the best
+# A chain within 5 ps of its plan at both corners stays as it is.
+proc trim {chain pins target_ss target_ff} {
+    global db
+    set flavours {L R SL}
+    set best [concat [error_of $pins $target_ss $target_ff] [list [lmap inst $chain { [$inst getMaster] getName }]]]
+    set start $best
+    if {[lindex $start 0] <= 5.0} { return [list $start $best] }
+
+    # The clock stage kept these buffers from repair; release them here only.
+    foreach inst $chain { $inst setDoNotTouch 0 }
+    set count [llength $chain]
+    set combinations [expr {int(pow([llength $flavours], $count))}]
+    for {set code 0} {$code < $combinations} {incr code} {
+        set masters {}
+        set rest $code
+        foreach inst $chain {
+            set flavour [lindex $flavours [expr {$rest % [llength $flavours]}]]
+            set rest [expr {$rest / [llength $flavours]}]
+            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour master
+            lappend masters $master
+            $inst swapMaster [$db findMaster $master]
+        }
+        set result [error_of $pins $target_ss $target_ff]
+        if {[lindex $result 0] < [lindex $best 0] - 0.05} { set best [concat $result [list $masters]] }
+    }
+    foreach inst $chain master [lindex $best 3] {
+        $inst swapMaster [$db findMaster $master]
+        $inst setDoNotTouch 1
+    }
+    list $start $best
+}
+
+# Trim each SRAM clock pin alone, and each leaf net of the late registers
+set fh [open $dir/trim.txt w]
+set changed 0
+foreach group $schedule {
+    set name [dict get $group group]
+    set target_ss [expr {$tree_mean(ss) + [dict get $group ss]}]
+    set target_ff [expr {$tree_mean(ff) + [dict get $group ff]}]
+    set sets {}
+    foreach pin [flow::group_pins $group] {
+        set chain [offset_chain [list $pin]]
+        if {![llength $chain]} continue
+        dict lappend sets [[lindex $chain end] getName] $pin
+    }
+    dict for {last pins} $sets {
+        set chain [offset_chain $pins]
+        lassign [trim $chain $pins $target_ss $target_ff] start best
+        if {[lindex $start 3] ne [lindex $best 3]} { incr changed }
+        set line [format "%-12s %-48s %d pins: %+6.1f/%+6.1f -> %+6.1f/%+6.1f ps against plan %s/%s" $name $last [llength $pins] \
+            [expr {[lindex $start 1] - $tree_mean(ss)}] [expr {[lindex $start 2] - $tree_mean(ff)}] \
+            [expr {[lindex $best 1] - $tree_mean(ss)}] [expr {[lindex $best 2] - $tree_mean(ff)}] \
+            [dict get $group ss] [dict get $group ff]]
+        puts $fh $line
+        if {[llength $pins] == 1} { flow::note $line }
+    }
+}
+close $fh
+flow::note "$changed offset chains changed flavour"
+
+# Report the timing on the trimmed layout
+proc worst {corner side} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]
+    set slack ""
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+    }
+    return $slack
+}
+foreach {corner side} {ss max ff min} {
+    flow::note "after the trim: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
+}
+report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
+
+flow::save eco
