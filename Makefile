@@ -303,7 +303,7 @@ handoff: $(FINAL_GDS) views check-schedule
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef \
 	   $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) \
-	   $(CHECK_DIR)/check_schedule.log $(HANDOFF_DIR)/
+	   $(CHECK_DIR)/check_schedule.log $(CHECK_DIR)/schedule_achieved.csv $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
 # Check the tree, the schedule and the cell mix
@@ -319,15 +319,15 @@ check-clock: $(FINAL_ODB)
 
 check-schedule: $(FINAL_ODB) $(SKEW_SCHEDULE)
 	@mkdir -p $(CHECK_DIR)
-	$(CHECK_ENV) $(PNR_RUN) $(ROOT)/scripts/check_schedule.tcl 2>&1 | tee $(CHECK_DIR)/check_schedule.log
+	$(CHECK_ENV) SCHEDULE_TABLE=$(CHECK_DIR)/schedule_achieved.csv $(PNR_RUN) $(ROOT)/scripts/check_schedule.tcl 2>&1 | tee $(CHECK_DIR)/check_schedule.log
 
 check-cells: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) $(PNR_RUN) $(ROOT)/scripts/check_cells.tcl 2>&1 | tee $(CHECK_DIR)/check_cells.log
 
 # Each check must fail on a bad input
-# check_clock: the final DEF with the clock root buffer cut to the smallest
-# size. check_schedule: a schedule that plans the template bank 40 ps
+# check_clock: the final DEF with the root buffer of every clock tree cut to
+# the smallest size. check_schedule: a schedule that plans the template bank 40 ps
 # earlier than the tree was built for. check_cells: the final DEF with every
 # RVT cell turned into its SLVT twin.
 CHECK_BROKEN := $(BUILD)/broken/checks
@@ -341,7 +341,7 @@ endef
 
 check-clock-broken: $(FINAL_ODB)
 	@mkdir -p $(CHECK_BROKEN)
-	sed -E '0,/^( - clkbuf_0_\S+ )BUFx\S+/s//\1BUFx2_ASAP7_75t_L/' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/clock.def
+	sed -E 's/^(\s+- clkbuf_0_\S+ )BUFx\S+/\1BUFx2_ASAP7_75t_L/' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/clock.def
 	@if cmp -s $(FINAL_DIR)/$(TOP).def $(CHECK_BROKEN)/clock.def; then echo "no clock root buffer in the DEF"; exit 1; fi
 	$(call must_fail,check_clock,CHECK_DEF=$(CHECK_BROKEN)/clock.def CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef)
 
@@ -353,7 +353,7 @@ check-schedule-broken: $(FINAL_ODB)
 
 check-cells-broken: $(FINAL_ODB)
 	@mkdir -p $(CHECK_BROKEN)
-	sed -E 's/(^ - \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/cells.def
+	sed -E 's/^(\s+- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL_DIR)/$(TOP).def > $(CHECK_BROKEN)/cells.def
 	$(call must_fail,check_cells,CHECK_DEF=$(CHECK_BROKEN)/cells.def)
 
 # Hand the placed DEF to the early sign-off

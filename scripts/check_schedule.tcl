@@ -39,7 +39,10 @@ foreach corner {ss ff} {
 }
 
 # each group, each pin
+# Every pin's planned and achieved arrival also goes to SCHEDULE_TABLE when
+# it is set, for the hand-off.
 set failures 0
+set achieved {}
 foreach group $schedule {
     set name [dict get $group group]
     set role [dict get $group role]
@@ -61,6 +64,8 @@ foreach group $schedule {
         set high -1e9
         dict for {pin time} $times {
             set offset [expr {$time - $mean($corner)}]
+            dict set achieved $pin group $name
+            dict set achieved $pin $corner [list $plan $offset]
             set low [expr {min($low, $offset)}]
             set high [expr {max($high, $offset)}]
             if {abs($offset - $plan) >= $worst} {
@@ -76,6 +81,17 @@ foreach group $schedule {
             $verdict $name $role $corner [dict size $times] $plan $low $high $worst]
         foreach problem [lrange $problems 0 4] { puts "      $problem" }
     }
+}
+if {[info exists ::env(SCHEDULE_TABLE)]} {
+    set fh [open $::env(SCHEDULE_TABLE) w]
+    puts $fh "group,pin,plan_ss_ps,achieved_ss_ps,plan_ff_ps,achieved_ff_ps"
+    dict for {pin row} $achieved {
+        lassign [dict get $row ss] plan_ss at_ss
+        lassign [dict get $row ff] plan_ff at_ff
+        puts $fh [format "%s,%s,%.1f,%.1f,%.1f,%.1f" [dict get $row group] $pin $plan_ss $at_ss $plan_ff $at_ff]
+    }
+    close $fh
+    puts "check_schedule: wrote $::env(SCHEDULE_TABLE)"
 }
 if {$failures} {
     puts "check_schedule: $failures group corners fail"
