@@ -13,15 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the standard-cell grid
 # The M9 straps are the block's supply pins. Wires over 1 um wide on M8 and
 # M9 need 1.0 um to their neighbours over a long run, not the 0.8 of the
-# narrow ones.
+# narrow ones. Each M7 strap lies centred under the M9 strap of its net, so
+# the current drops from M9 to M7 through one stack of vias and does not
+# run along the resistive M8. M6 to M9 repeat every 10.8 um: at 21.6 um the
+# accumulator banks, 2.5 mW on 8.4 x 33.6 um each, dropped 6.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6  -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6  -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 10.8  -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8  -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.8  -offset 3.0
 
 # Connect the layers
 # The vias between M6 and M7 need a cut pitch of 0.078 (V6 spacing), and
