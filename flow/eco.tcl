@@ -124,4 +124,71 @@ foreach {corner side} {ss max ff min} {
 }
 report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
 
+# ---- hold on the extracted wires ----
+# A hold miss on the extracted wires is mended by a slower flavour of the
+# cell that drives the endpoint, which keeps the footprint and the wires.
+# Hold repair with buffers found no room beside the history tiles' word
+# image, where the one miss of this layout lies. A swap stays only when the
+# endpoint then holds with the margin at FF and SS, and every setup path
+# through the cell keeps 10 ps at SS.
+set hold_margin 2.0
+set setup_floor 10.0
+proc hold_misses {corner margin} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay min -slack_max $margin \
+        -group_path_count 200 -endpoint_path_count 1 -format end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)(?:\s+\(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+proc pin_hold {pin corner} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay min -to $pin -format end]
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+    return 1e9
+}
+proc cell_setup {inst corner} {
+    set out ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set out [get_full_name [sta::db_to_sta_pin $iterm]] }
+    }
+    with_output_to_variable text [list report_checks -corner $corner -path_delay max -through $out -format end]
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+    return 1e9
+}
+set misses [lsort -unique [concat [hold_misses ff $hold_margin] [hold_misses ss $hold_margin]]]
+set mended 0
+foreach pin $misses {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} { flow::note "hold miss at $pin: no driver to slow"; continue }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base flavour]} continue
+    set next [dict get [dict create SL L L R R ""] $flavour]
+    set before [list [pin_hold $pin ff] [pin_hold $pin ss]]
+    if {$next eq "" || [$db findMaster ${base}_ASAP7_75t_$next] eq "NULL"} {
+        flow::note "hold miss at $pin: $master has no slower flavour"
+        continue
+    }
+    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_$next]
+    set after [list [pin_hold $pin ff] [pin_hold $pin ss]]
+    set setup [cell_setup $driver ss]
+    if {[tcl::mathfunc::min {*}$after] >= $hold_margin && $setup >= $setup_floor} {
+        incr mended
+        flow::note [format "hold at %s: %s to %s, hold %.2f/%.2f to %.2f/%.2f ps at ff/ss, setup through it %.1f ps" \
+            $pin $master ${base}_ASAP7_75t_$next {*}$before {*}$after $setup]
+    } else {
+        $driver swapMaster [$db findMaster $master]
+        flow::note [format "hold at %s: %s kept, a slower flavour gives hold %.2f/%.2f ps and setup %.1f ps" \
+            $pin $master {*}$after $setup]
+    }
+}
+flow::note "[llength $misses] hold endpoints under $hold_margin ps, $mended mended by a slower flavour"
+foreach {corner side} {ss max ff min ss min} {
+    flow::note "after the eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
+}
+
 flow::save eco
