@@ -82,8 +82,8 @@ and the last column names the test or run that covers it. A cover marked
      - Each scheduled sink has a planned arrival at SS and at FF, taken from
        the built tree; early offsets are sized for hold at FF.
      - the schedule check at SS and FF (``make check-schedule``) passes on
-       the built tree, worst 9.8 ps from plan (run 4); on the routed
-       database it is open
+       the routed and trimmed layout with extracted parasitics, worst 8.6 ps
+       from plan (run 9)
    * - R8
      - A reset synchroniser that asserts asynchronously drives registers that
        take it as a synchronous reset. A ring reset falling just before an

@@ -216,48 +216,48 @@ Every unit has ``clk`` and an active-high synchronous ``rst`` of its
 domain. Buses carry channel *c* at bits [*c*\ W +: W] where a unit has one
 value a channel. Data of a sample is {I, Q}.
 
-=================  ==============================  =====  ======================================
-Unit               Signal                          Width  Meaning
-=================  ==============================  =====  ======================================
-smp_ingress out    beat_valid                      1      an accepted beat, two edges after the port
-                   beat_chan                       2
-                   beat_sample                     16     {I, Q}
-                   beat_index                      16     the channel's sample index
-history in         beat_*                                 from ingress
-history in         rd_valid, rd_chan, rd_word      1,2,7  read word rd_word and rd_word + 1 of rd_chan
-history out        rd_lo, rd_hi                    256    the two words, the cycle after rd_valid
-history out        written_next                    4x16   index of each channel's next sample to write
-history out        wrapped                         4      the channel's index has wrapped since reset
-slot_control out   tmpl_rd_valid, tmpl_rd_addr     1, 8   template read, one cycle after the history read
-slot_control out   tok_valid, tok_chan, tok_group  1,2,14 segment token of an active slot
-                   tok_seg, tok_ok                 4, 4   segment; row r's hypothesis gives a candidate
-corr_array out     sum_valid[r], sum_chan[r]       1, 2   row r's segment sum, one cycle after row r-1
-                   sum_group[r], sum_seg[r]        14, 4
-                   sum_ok[r]                       1
-                   sum_data[r]                     56     {B im, B re, A im, A re}, 14 bits each
-seg_accum out      part_valid, part_k              1, 3   one partial every two cycles
-                   part_data                       64     {B im, B re, A im, A re}, 16 bits each
-                   part_chan, part_index, part_ok  2,16,1 the hypothesis (row r ends at 4m + r)
-freq_search out    cand_valid                      1      once a hypothesis, also when cand_ok is 0
-                   cand_chan, cand_index, cand_ok  2,16,1
-                   cand_a_mag, cand_a_bin          18, 3
-                   cand_b_mag, cand_b_bin          18, 3
-estimator out      est_valid, est_data             1, 48  the east port, registered
-                   states                          8      channel c's state at bits 2c+1:2c
-                   rec_valid, rec_chan, rec_index  1,2,6  record the stamp of pilot A's last sample
-stamp_store out    stamp_value, stamp_ok           4x64,4 each channel's latest stamp
-time_sync out      snap_new, snap_value, snap_ok   1,64,1 a new snapshot (core clock); current validity
-core_config out    run, frame_len, thr_search      1,16,16
-                   thr_lock, check_count           16, 3
-                   flywheel_count, slip, pilot_sel 3,4,16
-                   tmpl_wr_valid, tmpl_wr_addr     1, 8
-                   tmpl_wr_data                    128
-ring_node out      reg_rd, reg_wr, reg_addr        1,1,12 register access, one ring cycle
-                   reg_wdata                       16
-ring_node in       reg_rdata                       16     same cycle as reg_rd
-ring_node out      tmpl_valid, tmpl_addr           1, 8   a complete template packet
-                   tmpl_data                       128
-=================  ==============================  =====  ======================================
+=================  ===============================  =======  ======================================
+Unit               Signal                           Width    Meaning
+=================  ===============================  =======  ======================================
+smp_ingress out    beat_valid                       1        an accepted beat, two edges after the port
+                   beat_chan                        2
+                   beat_sample                      16       {I, Q}
+                   beat_index                       16       the channel's sample index
+history in         beat_*                                    from ingress
+history in         rd_valid, rd_chan, rd_word       1,2,7    read word rd_word and rd_word + 1 of rd_chan
+history out        rd_lo, rd_hi                     256      the two words, the cycle after rd_valid
+history out        written_next                     4x16     index of each channel's next sample to write
+history out        wrapped                          4        the channel's index has wrapped since reset
+slot_control out   tmpl_rd_valid, tmpl_rd_addr      1, 8     template read, one cycle after the history read
+slot_control out   tok_valid, tok_chan, tok_group   1,2,14   segment token of an active slot
+                   tok_seg, tok_ok                  4, 4     segment; row r's hypothesis gives a candidate
+corr_array out     sum_valid[r], sum_chan[r]        1, 2     row r's segment sum, one cycle after row r-1
+                   sum_group[r], sum_seg[r]         14, 4
+                   sum_ok[r]                        1
+                   sum_data[r]                      56       {B im, B re, A im, A re}, 14 bits each
+seg_accum out      part_valid, part_k               1, 3     one partial every two cycles
+                   part_data                        64       {B im, B re, A im, A re}, 16 bits each
+                   part_chan, part_index, part_ok   2,16,1   the hypothesis (row r ends at 4m + r)
+freq_search out    cand_valid                       1        once a hypothesis, also when cand_ok is 0
+                   cand_chan, cand_index, cand_ok   2,16,1
+                   cand_a_mag, cand_a_bin           18, 3
+                   cand_b_mag, cand_b_bin           18, 3
+estimator out      est_valid, est_data              1, 48    the east port, registered
+                   states                           8        channel c's state at bits 2c+1:2c
+                   rec_valid, rec_chan, rec_index   1,2,6    record the stamp of pilot A's last sample
+stamp_store out    stamp_value, stamp_ok            4x64,4   each channel's latest stamp
+time_sync out      snap_new, snap_value, snap_ok    1,64,1   a new snapshot (core clock); current validity
+core_config out    run, frame_len, thr_search       1,16,16
+                   thr_lock, check_count            16, 3
+                   flywheel_count, slip, pilot_sel  3,4,16
+                   tmpl_wr_valid, tmpl_wr_addr      1, 8
+                   tmpl_wr_data                     128
+ring_node out      reg_rd, reg_wr, reg_addr         1,1,12   register access, one ring cycle
+                   reg_wdata                        16
+ring_node in       reg_rdata                        16       same cycle as reg_rd
+ring_node out      tmpl_valid, tmpl_addr            1, 8     a complete template packet
+                   tmpl_data                        128
+=================  ===============================  =======  ======================================
 
 The ring and core transfer configuration and template words by a four-phase
 request and acknowledge, and status snapshots the other way.
@@ -358,20 +358,34 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side east to west, sized for 54%
-utilisation: standard-cell area after synthesis plus the 16,381 um2 of
-macros, over the core area. The flow derives it from the synthesized netlist,
-and the run records give the figures of each run. The outline is frozen at
-RTL freeze.
+utilisation: standard-cell area of the scan netlist plus the 16,381 um2 of
+macros, over the core area. The floorplan stage takes the synthesized
+netlist and counts every flop at the size of the scan flop that replaces it
+in the scan stage.
 
-At commit a5b23ce synthesis gave 13,099 um2 of standard cells, so the core
-is (13,099 + 16,381) / 0.54 = 54,590 um2, rounded to the placement grid as
-295.92 x 184.95 um (53.86%). A history tile of two 33.25 um banks and their
-shared pin channel is 94.0 um wide, so two tiles and the channel between
-them fill 200 um of the 296 um length, about the planned 65%. Two tiles of
-46.8 um on the long edges leave a middle band of 91.3 um for the array, and
-the delay columns, 2 x 42.0 um each, fit the 185 um height with room for the
-pin channel's halos. The scan swap and placement buffers raise the
-utilisation to about 57%, which the outline does not follow.
+The RTL is frozen at commit 2372539, and with it the outline. Synthesis gives
+13,097 um2 of standard cells, and the scan flops add 1,542 um2, so the core
+is (14,639 + 16,381) / 0.54 = 57,446 um2. Rounded up to whole rows and to the
+M5 pitch, the outline is:
+
+=============  ==============  ==============  ===========
+Box            Width (um)      Height (um)     Area (um2)
+=============  ==============  ==============  ===========
+Core           303.264         189.540         57,481
+Die            307.584         193.860         59,628
+=============  ==============  ==============  ===========
+
+The core is inset 2.16 um from the die on every side, and the utilisation
+of the scan netlist is 53.97%. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+A history tile of two 33.25 um banks and their shared pin channel is 96.4 um
+wide, so two tiles and the channel between them fill about 66% of
+the 303 um length, near the planned 65%. Two tiles of 46.8 um on the long
+edges leave a middle band of 95.9 um for the array, and the delay
+columns, 2 x 42.0 um each, fit the 190 um height with room for the pin
+channel's halos. Placement buffers, the clock tree and hold repair add about
+1,100 um2 of cells by the end of routing, which the outline does not follow.
 
 Data flows west to east, and so does the floorplan.
 
@@ -417,6 +431,20 @@ tree. Early offsets are sized for hold at FF and checked for setup at SS. No
 offset exceeds 120 ps at either corner, and each achieved arrival must lie
 within 15 ps of its plan.
 
+The tree is built of SLVT buffers, and its 347 clock gates are swapped for
+their SLVT twins after the tree is built. With LVT cells the far corner of
+the 1.6:1 outline was 392 ps from the port at SS on estimated wires (run 8). The
+core_clk port has its own SLVT buffer beside the pin, which drives the clock
+mux alone.
+
+Each SRAM clock pin hangs from a leaf net of the tree through two buffers,
+one beside the tap and one beside the pin, and each leaf net of the peak
+lists gets one to three buffers in front of its registers. The clock tree
+stage sizes them on estimated wires. After routing, the eco stage gives each
+of these buffers the flavour (LVT, RVT or SLVT) that brings its sink nearest
+the plan on the extracted wires. A flavour keeps the footprint and the pins,
+so no wire moves.
+
 The schedule is the file ``flow/skew_schedule.csv``, which the clock tree
 stage reads. Offsets count from the mean arrival of the unscheduled core_clk
 registers. They were taken from the slacks of the first built tree (run 4),
@@ -447,6 +475,24 @@ pins. Static IR drop is at most 2% on each rail, with 2.5 mW for each
 history, template and accumulator bank and 0.5 mW for each delay bank, on
 abstract models.
 
+===========  ===========  ===========  ==========================================
+Layer        Width (um)   Pitch (um)   Use
+===========  ===========  ===========  ==========================================
+M1, M2       0.018        0.54         rails along the rows
+M5           0.12         5.4          straps across the rows; 2.7 over macros
+M6           0.288        5.4          straps along the rows
+M7           0.544        10.8         straps centred under the M9 strap of the
+                                       same net
+M8           1.6          10.8         straps along the rows
+M9           1.6          10.8         the block's supply pins
+===========  ===========  ===========  ==========================================
+
+Every M9 strap is a supply pin, and the chip's grid is expected to feed the
+block over all of them. The drop inside the block is then the block's share
+of the 2% limit, and the chip's own drop to the M9 straps comes on top of
+it. The accumulator banks draw 2.5 mW each on 8.4 x 33.6 um and set the
+worst drop.
+
 Test
 ----
 
@@ -456,3 +502,64 @@ chains are balanced within one flip-flop. No chain ends on a synchroniser's
 first stage. Every clock gate is an ICG behind ``clock_gate`` with its test
 enable on ``scan_en``. In shift mode every domain runs on ``scan_clk``
 through its ``clock_mux``.
+
+Hand-off
+--------
+
+``make handoff`` builds the layout from the committed files and collects
+the hand-off views in ``build/handoff``:
+
+==================================  ==========================================================
+File                                Contents
+==================================  ==========================================================
+``fsync.gds``                       the routed layout, with the kit's cells; the SRAMs are
+                                    empty cells that carry their LEF names
+``fsync.lef``                       the abstract, with supply pins on the M9 straps
+``fsync_ss.lib``, ``_tt``, ``_ff``  timing views at SS, TT and FF, each written in a session
+                                    with that corner's libraries alone, from constraints
+                                    without a driving cell on the inputs
+``fsync.v``                         the final netlist
+``fsync.spef``                      the extracted parasitics; one set of rules serves every
+                                    corner
+``func.sdc``, ``shift.sdc``         the constraints of both modes as written, which need the
+                                    sign-off command's port budget helper
+``fsync.func.sdc``, ``.shift.sdc``  the same constraints as the timer holds them on the routed
+                                    layout, with the budgets counted from the tree
+``skew_schedule.csv``               the planned arrivals
+``schedule_achieved.csv``           each scheduled sink's planned and achieved arrival at SS
+                                    and FF, from ``make check-schedule``
+==================================  ==========================================================
+
+Offsets count from the mean arrival of the unscheduled core_clk registers,
+311.4 ps at SS and 203.9 ps at FF. The achieved arrivals below come from run
+9, on the routed and trimmed layout with extracted parasitics. The worst
+sink is 8.6 ps from its plan. Arrivals that
+involve the SRAMs' clock pins rest on the typical-only SRAM views and are
+estimates.
+
+=================================================  ========  ==============  ========  ==============
+Sink                                               Plan SS   Achieved SS     Plan FF   Achieved FF
+=================================================  ========  ==============  ========  ==============
+``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42       -36.9           -25       -23.7
+``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42       -38.0           -25       -29.7
+``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42       -37.9           -25       -33.6
+``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42       -41.3           -25       -33.3
+``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42       -39.5           -25       -30.6
+``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42       -38.1           -25       -30.8
+``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42       -39.0           -25       -30.5
+``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42       -34.7           -25       -32.6
+``u_template.u_macro/clk``                         -70       -66.2           -50       -53.5
+``g_row[0].u_accum.u_bank.u_macro/rclk``           -58       -54.1           -40       -45.2
+``g_row[1].u_accum.u_bank.u_macro/rclk``           -58       -54.9           -40       -43.3
+``g_row[2].u_accum.u_bank.u_macro/rclk``           -58       -53.2           -40       -42.7
+``g_row[3].u_accum.u_bank.u_macro/rclk``           -58       -55.3           -40       -44.0
+``g_row[0].u_accum.u_bank.u_macro/wclk``           +0        +2.6            +0        -5.6
+``g_row[1].u_accum.u_bank.u_macro/wclk``           +0        +5.0            +0        -4.9
+``g_row[2].u_accum.u_bank.u_macro/wclk``           +0        +1.0            +0        +1.6
+``g_row[3].u_accum.u_bank.u_macro/wclk``           +0        +5.0            +0        -6.0
+``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42       -45.9           -30       -34.5
+``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42       -39.1           -30       -34.3
+``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42       -45.1           -30       -34.0
+``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42       -41.8           -30       -33.7
+peak-list registers (1462)                         +20       +14.3 to +23.9  +12       +8.0 to +15.4
+=================================================  ========  ==============  ========  ==============
