@@ -1,9 +1,10 @@
-# Stage eco: trim the skew schedule on the routed layout
+# Stage eco: schedule trim, hold and slew on the routed layout
 
-# The offset buffers in front of each scheduled sink were sized on estimated
-# wires. Here each is given the flavour (LVT, RVT or SLVT) that brings the
-# sink nearest its plan on the extracted wires. A flavour keeps the cell's
-# footprint and pins, so no wire changes.
+# Every change here is a new flavour (LVT, RVT or SLVT) of a placed cell,
+# which keeps its footprint and pins, so no wire changes. The offset buffers
+# in front of each scheduled sink were sized on estimated wires, and each
+# gets the flavour that brings its sink nearest the plan on the extracted
+# wires. Hold and slew misses on those wires follow.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] schedule.tcl]
 flow::begin eco
@@ -189,6 +190,80 @@ foreach pin $misses {
 flow::note "[llength $misses] hold endpoints under $hold_margin ps, $mended mended by a slower flavour"
 foreach {corner side} {ss max ff min ss min} {
     flow::note "after the eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
+}
+
+# ---- slew on the extracted wires ----
+# A net whose slew comes within 5% of the library's limit on the extracted
+# wires gets a faster flavour of its driver, which keeps the footprint and
+# the wires. A swap stays only when hold through the driver keeps its
+# margin. The nets found so far are branches of the scan enable tree, which
+# the earlier stages' repair did not see under case analysis.
+# The scan enable and test mode nets switch in use, although each mode's
+# constraints hold them constant, so their case analysis is lifted here.
+set slew_limit_ps 320.0
+set_max_transition [expr {0.95 * $slew_limit_ps}] [current_design]
+set held_ports {scan_en test_mode scan_clk}
+foreach port $held_ports { unset_case_analysis [get_ports $port] }
+proc slew_pins {} {
+    with_output_to_variable text [list report_check_types -max_slew -violators]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+proc through_hold {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach corner {ff ss} {
+            with_output_to_variable text [list report_checks -corner $corner -path_delay min \
+                -through [get_full_name [sta::db_to_sta_pin $iterm]] -format end]
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { set worst [expr {min($worst, $slack)}] }
+        }
+    }
+    return $worst
+}
+set drivers {}
+foreach pin [slew_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+    } else {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+    }
+    if {$driver ne ""} { dict set drivers [$driver getName] $driver }
+}
+set faster_count 0
+dict for {name driver} $drivers {
+    if {[$driver isDoNotTouch]} { flow::note "slew at $name: kept, the cell is a clock or offset buffer"; continue }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base flavour]} continue
+    set faster [dict get [dict create R SL L SL SL ""] $flavour]
+    if {$faster eq "" || [$db findMaster ${base}_ASAP7_75t_$faster] eq "NULL"} {
+        flow::note "slew at $name: $master has no faster flavour"
+        continue
+    }
+    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_$faster]
+    set hold [through_hold $driver]
+    if {$hold >= $hold_margin} {
+        incr faster_count
+        set held [expr {$hold > 1e8 ? "no hold path through it" : [format "hold through it %.1f ps" $hold]}]
+        flow::note "slew at $name: $master to ${base}_ASAP7_75t_$faster, $held"
+    } else {
+        $driver swapMaster [$db findMaster $master]
+        flow::note [format "slew at %s: %s kept, a faster flavour leaves hold %.1f ps" $name $master $hold]
+    }
+}
+set left [llength [slew_pins]]
+foreach pin [slew_pins] { flow::note "slew still within 5% of the limit at $pin" }
+foreach port $held_ports { set_case_analysis 0 [get_ports $port] }
+flow::note "[dict size $drivers] drivers of nets within 5% of the slew limit, $faster_count given a faster flavour; $left pins left within 5%"
+foreach {corner side} {ss max ff min} {
+    flow::note "after the slew mend: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
 }
 
 flow::save eco
