@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause and
-the fix of each run that decided something.
+the fix of each run that decided something. ``signoff.csv`` holds the main
+figures of run 10; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
+later sign-off runs are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,43 @@ the fix of each run that decided something.
      - 0
      - 16,081
      - r05_routing.rst
+   * - 7
+     - 20d1776
+     - final stage, sign-off of timing
+     - +44.2 (sign-off, extracted)
+     - 0
+     - +4.0 (sign-off, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 16,081
+     - r07_final_stage.rst
+   * - 8
+     - 7044edd
+     - GDS, sign-off of decks, power and IR drop
+     - +17.8 (flow's timer, extracted)
+     - 0
+     - +6.0 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,824
+     - r08_scan_outline.rst
+   * - 9
+     - 44b806d
+     - GDS, whole sign-off run (``make signoff``)
+     - +47.3 (sign-off, extracted)
+     - 0
+     - +2.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; slew over on 12 pins
+     - 15,774
+     - r09_signoff.rst
+   * - 10
+     - a941408
+     - GDS, whole sign-off run (``make signoff``)
+     - +47.3 (sign-off, extracted)
+     - 0
+     - +2.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 15,774
+     - r09_signoff.rst
