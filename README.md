@@ -46,32 +46,48 @@ clock pins, power and IR drop.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 10, sign-off | met |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | 10, sign-off | met |
 
-The block is signed off: `make signoff` at commit a941408 (run 10) ended with
-`SIGNOFF PASS fsync: 28 passed`, in both modes at SS, TT and FF, and every
-own check passed and rejected its bad input. `signoff/pending` is empty.
+## Status
+
+All figures in this README come from commit a941408 (runs 9 and 10 in
+`runs/`), on the RTL frozen at commit 2372539. The block is signed off:
+`make signoff` at a941408 (run 10) ended with `SIGNOFF PASS fsync: 28
+passed`, in both modes at SS, TT and FF, and every own check passed and
+rejected its bad input. `signoff/pending` is empty.
 
 The RTL is frozen at commit 2372539, and with it the outline: core
 303.264 x 189.540 um, die 307.584 x 193.860 um, 59,628 um2
 (`doc/specification.rst`, Floorplan). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-- Closed: the specification, the interface description and the design
-  review (`doc/`); the full RTL with ROWS = 4; the reference model and the
-  self-checking testbench (twelve runs), with coverage and mutants in CI;
-  constraints for the functional and shift modes; the flow from synthesis to
-  GDS with scan, the clock tree with the skew schedule
-  (`flow/skew_schedule.csv`), routing, the schedule trim on the extracted
-  wires, fill, the GDS merge and the hand-off views (`make handoff`); the
-  project's own checks, each seen to fail on a bad input.
-- Open, none of them a sign-off miss: the scan enable tree is mended by an
-  eco swap of three inverters rather than repaired at placement, where each
-  mode's case analysis hides it (runs/r09_signoff.rst); the DRC deck ran on
-  124 of the die's 620 windows, as the sign-off command draws them; timing
-  through the SRAMs, power and IR drop rest on typical-only SRAM views and
-  the specification's macro power, so they are estimates; the equivalence
-  proof covers the functional mode only, and scan is covered by the shift
-  simulation; the cell count (95,721 placed) is far above the plan's 50,000
-  estimate, inside the 100,000 ceiling.
+### Closed
+
+- The specification, the interface description and the design review
+  (`doc/`).
+- The full RTL with ROWS = 4, the reference model and the self-checking
+  testbench (twelve runs), with coverage and mutants in CI.
+- Constraints for the functional and shift modes.
+- The flow from synthesis to GDS: scan, the clock tree with the skew
+  schedule (`flow/skew_schedule.csv`), routing, fill, the eco stage on the
+  extracted wires (schedule trim, hold and slew mends), the GDS merge and the
+  hand-off views (`make handoff`).
+- The whole sign-off run and the project's own checks, each seen to fail on
+  a bad input.
+
+### Open
+
+None of these is a sign-off miss.
+
+- The scan enable tree's slew is mended by an eco swap of three inverters,
+  not repaired at placement, where each mode's case analysis hides the tree
+  (`runs/r09_signoff.rst`).
+- The DRC deck ran on 124 of the die's 620 windows, as the sign-off command
+  draws them; the other windows were not checked.
+- Timing through the SRAMs, power and IR drop rest on typical-only SRAM
+  views and the specification's macro power, so they are estimates.
+- The equivalence proof covers the functional mode only; scan is covered by
+  the shift simulation through every chain of the final netlist.
+- The cell count (95,721 placed) is far above the plan's 50,000 estimate,
+  inside the 100,000 ceiling.
 
 ## Using the repository
 
