@@ -92,3 +92,9 @@ min = 275.0
 [[goal]]
 figure = "bench_est_latency_cycles"
 max = 400
+
+# outline fixed at RTL freeze: 54% utilisation of the scan netlist at 1.6:1,
+# die 307.584 x 193.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 59629
