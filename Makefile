@@ -222,6 +222,46 @@ check-reset-x-broken: | check-rtl
 	 if [ $$status -ne 1 ]; then echo "check-reset-x-broken: FAIL, the reset check did not reject the broken copy (exit $$status)"; exit 1; fi
 	@echo "check-reset-x-broken: PASS, the reset check rejects the broken copy"
 
+# Long run
+# The bench's long_run case carries every channel past 65,536 samples, so that
+# the history's 16-bit sample index wraps, and needs the pairs just after the
+# wrap. It is the [[extra_bench]] of signoff/fsync.toml, built here with
+# Verilator. A build takes about 30 s and the run about 35 s.
+.PHONY: long-run long-run-broken
+LONG_DIR     := $(ROOT)/build/long_run
+LONG_JOBS    ?= 4
+LONG_FILES   := $(SRAM_MODELS) $(ROOT)/tests/cells/ICGx2_ASAP7_75t_L.sv $(abspath $(RTL_FILES)) $(ROOT)/tb/fsync_tb.sv
+
+# Usage: $(call long_run,FOLDER,FILES) builds the bench in FOLDER and runs the
+# case, with exit 0 on a pass, 1 on a fail and 2 when the bench does not build.
+long_run = ( mkdir -p $(1) && cd $(ROOT) && printf '%s\n' $(2) > $(1)/files.f && \
+  { verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -j $(LONG_JOBS) -CFLAGS -O1 --top-module fsync_tb -Mdir $(1)/obj -o fsync_tb \
+      -f $(1)/files.f > $(1)/build.log 2>&1 || { echo "long run: FAIL, the bench does not build, see $(1)/build.log"; exit 2; }; } && \
+  start=$$SECONDS; status=0; \
+  $(1)/obj/fsync_tb +test=long_run +period_ns=0.909 > $(1)/long_run.log 2>&1 || status=$$?; \
+  grep -E '^BENCH (ERROR|FAIL|PASS|long_run:)' $(1)/long_run.log | head -12; \
+  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(1)/long_run.log | tail -1)" = "BENCH PASS" ]; then \
+    echo "long run: PASS in $$((SECONDS - start)) s"; \
+  else echo "long run: FAIL after $$((SECONDS - start)) s (exit $$status), see $(1)/long_run.log"; exit 1; fi )
+
+long-run: | check-rtl
+	@$(call long_run,$(LONG_DIR)/bench,$(LONG_FILES))
+
+# The run must fail on a bad design: a copy of the history tile whose wrapped
+# flag never rises. The pairs just after the wrap are then not found.
+LONG_BROKEN  := $(LONG_DIR)/broken
+long-run-broken: | check-rtl
+	@mkdir -p $(LONG_BROKEN)
+	sed "s/^        wrapped <= 1'b1;$$/        wrapped <= 1'b0;/" $(ROOT)/rtl/history_tile.sv > $(LONG_BROKEN)/history_tile.sv
+	@if cmp -s $(ROOT)/rtl/history_tile.sv $(LONG_BROKEN)/history_tile.sv; then \
+	  echo "long-run-broken: FAIL, no wrapped flag to hold at 0"; exit 1; fi
+	@diff $(ROOT)/rtl/history_tile.sv $(LONG_BROKEN)/history_tile.sv || true
+	@status=0; $(call long_run,$(LONG_BROKEN),$(patsubst $(ROOT)/rtl/history_tile.sv,$(LONG_BROKEN)/history_tile.sv,$(LONG_FILES))) \
+	  || status=$$?; \
+	 if [ $$status -ne 1 ]; then echo "long-run-broken: FAIL, the long run did not reject the broken copy (exit $$status)"; exit 1; fi
+	@echo "long-run-broken: PASS, the long run rejects the broken copy"
+
 # Clock tree and routing
 # flow/cts.tcl reads the checked placement and the skew schedule, and
 # flow/route.tcl reads the tree.

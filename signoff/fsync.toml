@@ -92,3 +92,12 @@ reason = "held from one core cycle before sts_req rises until the acknowledge re
 scheme = "qualified"
 from = ["u_time_sync.snapshot_value", "u_time_sync.snapshot_valid"]
 reason = "held for four time_clk cycles with the toggle; the core takes it three cycles after its synchronised toggle changes"
+
+# The long run: every channel past 65,536 samples, so that the 16-bit sample
+# index wraps and the pairs just after it count only through the wrapped flag.
+# About 1.07 million core cycles, 35 s in Verilator: too long for the bench's
+# 40 s, so it stands apart. make long-run builds and runs it alone.
+[[extra_bench]]
+top = "fsync_tb"
+files = ["tb/fsync_tb.sv"]
+plusargs = ["+test=long_run"]

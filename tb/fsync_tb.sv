@@ -103,6 +103,8 @@ module fsync_tb;
   int time_stop_last [0:MAX_RESETS-1];
   int n_time_stops = 0;
   int core_release, ring_release, time_release;
+  int n_prefix, prefix_first;
+  logic [31:0] prefix_state, prefix_sum;
   bit figures;
   int sustained_first, sustained_last;
   bit loaded = 1'b0;
@@ -157,6 +159,12 @@ module fsync_tb;
     core_release = meta[9];
     ring_release = meta[10];
     time_release = meta[11];
+
+    // A long case has beats that the bench makes itself before those of the file.
+    n_prefix = meta[12];
+    prefix_first = meta[13];
+    prefix_state = meta[14];
+    prefix_sum = meta[15];
     if (n_beats > MAX_BEATS || n_ops > MAX_OPS || n_resets > MAX_RESETS ||
         n_expect > MAX_EXPECT || n_windows > MAX_WINDOWS) begin
       $display("BENCH FAIL case %s exceeds the bench's tables", test_name);
@@ -164,6 +172,9 @@ module fsync_tb;
     end
     $display("BENCH case %s: %0d beats, %0d ring operations, %0d resets, %0d estimates, end at edge %0d, core period %0.3f ns",
              test_name, n_beats, n_ops, n_resets, n_expect, end_edge, period_ns);
+    if (n_prefix > 0)
+      $display("BENCH %0d beats made by the bench come first, from edge %0d at the full rate",
+               n_prefix, prefix_first);
 
     // time_clk stops, as the first and last edge left out
     for (int k = 0; k < n_resets; k++) begin
@@ -388,7 +399,7 @@ module fsync_tb;
 
   initial begin
     wait (loaded);
-    next_beat_edge = beats[0][47:32];
+    next_beat_edge = n_prefix > 0 ? prefix_first : int'(beats[0][47:32]);
     stream_started = 1'b1;
   end
 
@@ -499,10 +510,53 @@ module fsync_tb;
     end
   endtask
 
+  // Beats of the prefix, numbered from -n_prefix so that the file's beats keep their
+  // numbers: one every four edges, channels in turn from 0, and I and Q from bits 11:8
+  // and 19:16 of a xorshift32 sequence, as the case generator makes them.
+  // Their checksum, h = 31 h + {I, Q}, must end at the generator's, which meta.hex gives.
+  int prefix_ptr = 0;
+  logic [31:0] prefix_hash = '0;
+
+  task automatic drive_prefix_beat(input int now);
+    logic [31:0] x;
+    bit take;
+    x = prefix_state;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    prefix_state = x;
+    smp_in_valid = 1'b1;
+    smp_in_chan = 2'(prefix_ptr);
+    smp_in_i = {{4{x[11]}}, x[11:8]};
+    smp_in_q = {{4{x[19]}}, x[19:16]};
+    take = accepting(now);
+    if (!take) fail($sformatf("edge %0d: beat %0d of the prefix is not accepted",
+                              now, prefix_ptr - n_prefix));
+    if (take) beats_accepted++;
+    if (take && !lost_in_reset(now)) begin
+      sb_exit[sb_tail] = now + DELAY;
+      sb_data[sb_tail] = {smp_in_chan, smp_in_i, smp_in_q};
+      sb_optional[sb_tail] = 1'b0;
+      sb_beat[sb_tail] = prefix_ptr - n_prefix;
+      sb_tail = (sb_tail + 1) % SB_SIZE;
+      if (sb_tail == sb_head) fail("scoreboard overflow");
+    end
+    prefix_hash = 32'(31 * prefix_hash) + 32'({smp_in_i, smp_in_q});
+    prefix_ptr++;
+    next_beat_edge = prefix_ptr < n_prefix ? now + 4 : now + int'(beats[0][47:32]);
+    if (prefix_ptr == n_prefix && prefix_hash !== prefix_sum)
+      fail($sformatf("the prefix beats sum to %08h, the case generator's to %08h",
+                     prefix_hash, prefix_sum));
+  endtask
+
   task automatic drive_beat(input int now);
     logic [47:0] b;
     bit take;
     smp_in_valid = 1'b0;
+    if (prefix_ptr < n_prefix) begin
+      if (now == next_beat_edge) drive_prefix_beat(now);
+      return;
+    end
     if (beat_ptr >= n_beats || now != next_beat_edge) return;
     b = beats[beat_ptr];
     smp_in_valid = 1'b1;

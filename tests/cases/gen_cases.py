@@ -190,6 +190,9 @@ class Case:
         self.end_edge = None
         self.end_edge_hint = None
 
+        # Beats that the bench makes itself instead of reading them (see prefix_samples)
+        self.prefix = 0
+
     # beat schedules
 
     def full_rate(self, first_edge, count, first_chan=0):
@@ -280,6 +283,34 @@ class Case:
         frame = Frame(start, pair, **kwargs)
         self.frames[chan].append(frame)
         return frame
+
+
+# samples that the bench makes itself
+
+PREFIX_SEED = 0x2545F491
+
+
+def prefix_samples(count, seed):
+    """I and Q of the first count beats as the bench makes them: xorshift32 from seed, one
+    step a beat, I from bits 11:8 and Q from bits 19:16 as signed nibbles (-8 to 7)."""
+    x = seed
+    i = np.zeros(count, dtype=np.int64)
+    q = np.zeros(count, dtype=np.int64)
+    for k in range(count):
+        x ^= (x << 13) & 0xFFFFFFFF
+        x ^= x >> 17
+        x ^= (x << 5) & 0xFFFFFFFF
+        i[k] = ((x >> 8) & 0xF) - (16 if x & 0x800 else 0)
+        q[k] = ((x >> 16) & 0xF) - (16 if x & 0x80000 else 0)
+    return i, q
+
+
+def prefix_checksum(i, q):
+    """h = 31 h + {I, Q} over the prefix beats, modulo 2**32, as the bench sums them."""
+    h = 0
+    for a, b in zip(i, q):
+        h = (31 * h + ((int(a) & 0xFF) << 8 | (int(b) & 0xFF))) & 0xFFFFFFFF
+    return h
 
 
 # templates
@@ -575,6 +606,24 @@ class Builder:
             i = np.clip(np.round(x.real), -128, 127).astype(np.int64)
             q = np.clip(np.round(x.imag), -128, 127).astype(np.int64)
             self.samples[chan] = (i, q)
+        if case.prefix:
+            self.prefix_signals()
+
+    def prefix_signals(self):
+        """Put the bench's own samples in place of the first case.prefix beats."""
+        case = self.case
+        first = case.beats[0][0]
+        for k, (edge, chan) in enumerate(case.beats[:case.prefix]):
+            if edge != first + 4 * k or chan != k % 4 or not self.accept[k]:
+                raise CaseError(f"{case.name}: beat {k} of the prefix is not at the full rate")
+        for frame in (f for c in range(4) for f in case.frames[c]):
+            if min(frame.start, frame.start + frame.delay) - 40 < case.prefix // 4:
+                raise CaseError(f"{case.name}: frame at {frame.start} reaches into the prefix")
+        i, q = prefix_samples(case.prefix, PREFIX_SEED)
+        for chan in range(4):
+            lanes = case.prefix // 4
+            self.samples[chan][0][:lanes] = i[chan::4][:lanes]
+            self.samples[chan][1][:lanes] = q[chan::4][:lanes]
 
     # reference model
 
@@ -834,13 +883,16 @@ class Builder:
         note = f"{HEADER}\n// case {case.name}: {case.description}\n"
 
         # beats with gap, accepted flag, channel, I and Q
+        # The bench makes the prefix beats itself, so the file starts after them and
+        # numbers beats from there.
+        base = case.prefix
         position = {}
         for chan in range(4):
             for k, index in enumerate(self.channel_beats[chan]):
                 position[index] = k
         beats = []
-        previous = 0
-        for index, (edge, chan) in enumerate(case.beats):
+        previous = case.beats[base - 1][0] if base else 0
+        for index, (edge, chan) in enumerate(case.beats[base:], base):
             gap = edge - previous
             previous = edge
             if gap >= 1 << 16:
@@ -854,9 +906,12 @@ class Builder:
 
         ops = []
         for op in case.ops:
+            extra = op.extra - base if op.kind == KIND_STAMP else op.extra
+            if extra < 0:
+                raise CaseError(f"{case.name}: stamp read of a prefix beat")
             ops.append(f"{op.first_ring:08x}{op.edge:08x}{op.kind:02x}{op.arg & 0xFF:02x}"
                        f"{op.header:04x}{op.data & 0xFFFF:04x}{op.mask & 0xFFFF:04x}"
-                       f"{op.extra & 0xFFFFFFFF:08x}")
+                       f"{extra & 0xFFFFFFFF:08x}")
         (folder / "ring.hex").write_text(note + "\n".join(ops) + "\n")
 
         words = [f"{w:032x}" for w in case.words] or ["0" * 32]
@@ -876,8 +931,10 @@ class Builder:
         expect = []
         for record in self.expected:
             flags = (1 if record.latency else 0) | (2 if record.estimate.flywheel else 0)
-            expect.append(f"{record.estimate.word:012x}{flags:02x}{record.beat_later:08x}"
-                          f"{record.beat_a:08x}")
+            if min(record.beat_later, record.beat_a) < base:
+                raise CaseError(f"{case.name}: estimate {record.estimate} refers to a prefix beat")
+            expect.append(f"{record.estimate.word:012x}{flags:02x}{record.beat_later - base:08x}"
+                          f"{record.beat_a - base:08x}")
         expect = expect or ["0" * 30]
         (folder / "expect.hex").write_text(note + "\n".join(expect) + "\n")
 
@@ -886,10 +943,13 @@ class Builder:
         (folder / "windows.hex").write_text(note + "\n".join(windows) + "\n")
 
         sustained = case.sustained or (0, 0)
-        meta = [len(case.beats), len(case.ops), reset_count,
+        meta = [len(case.beats) - base, len(case.ops), reset_count,
                 len(self.expected), len(self.windows), case.end_edge,
                 1 if case.figures else 0, sustained[0], sustained[1],
                 case.core_release, case.ring_release, case.time_release]
+        if base:
+            meta += [base, case.beats[0][0], PREFIX_SEED,
+                     prefix_checksum(*prefix_samples(base, PREFIX_SEED))]
         (folder / "meta.hex").write_text(note + "\n".join(f"{v:08x}" for v in meta) + "\n")
 
     def summary(self):
@@ -1664,6 +1724,56 @@ def case_drift(book):
     return case
 
 
+WRAP = 1 << 16
+
+
+def case_long_run(book):
+    case = Case("long_run", 1313, "every channel past 65,536 samples, pairs just after the index wraps")
+    pairs = [2, 6, 10, 13]
+    spacing = 320
+    regs = config_regs(frame_len=spacing, sclf=0x0212, pilot_sel=pilot_sel(pairs))
+
+    # Every channel takes a sample every 16 cycles. The bench makes the first 63,836 of
+    # each channel itself, low noise from a fixed sequence, and the case file holds the
+    # 1,700 before the wrap of the 16-bit sample index and 1,200 after it.
+    lead = 1700
+    after = 1200
+    case.full_rate(100, 4 * (WRAP + after))
+    case.prefix = 4 * (WRAP - lead)
+    case.noise = 2.0
+    case.data_amp = 0.0
+    case.auto_stamps = True
+    setup(case, book, pairs, regs)
+
+    # Seven frames a channel, one frame length apart. Pilot A of the fifth ends within
+    # the first 255 samples after the wrap, in another row on each channel, so that
+    # its hypothesis counts only because the channel has wrapped. On channels 0 and 2
+    # its pilot B ends just before the wrap.
+    firsts = {chan: WRAP + 12 + 9 * chan for chan in range(4)}
+    delays = {0: [7, -14, 21, -28, -20, 11, -3], 1: [-9, 16, -23, 30, 25, -5, 12],
+              2: [13, -6, 29, -17, -31, 4, -26], 3: [-2, 24, -11, 18, 30, -32, 9]}
+    wrapped = {}
+    for chan in range(4):
+        for k in range(-4, 3):
+            n_a = firsts[chan] + spacing * k
+            add_frame(case, book, chan, n_a - 255, pairs[chan], delays[chan][k + 4],
+                      (chan + 3 * k) % 8)
+        wrapped[chan] = firsts[chan]
+
+    def check(builder):
+        for chan in range(4):
+            records = builder.estimates[chan]
+            after_wrap = [r.estimate for r in records if r.estimate.count_a == wrapped[chan]]
+            if len(after_wrap) != 1 or after_wrap[0].count_n < WRAP:
+                raise CaseError(f"long_run: channel {chan} has no pair just after the wrap")
+            if min(after_wrap[0].count_a, after_wrap[0].count_b) - WRAP >= 255:
+                raise CaseError(f"long_run: channel {chan} pair after the wrap is not in "
+                                "the first 255 samples")
+    case.intent += [check] + [expect_states(chan, [1, 2, 2, 2, 2, 2, 2], tail=[3])
+                              for chan in range(4)]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1677,6 +1787,7 @@ CASES = {
     "lists": case_lists,
     "lost": case_lost,
     "drift": case_drift,
+    "long_run": case_long_run,
 }
 
 
