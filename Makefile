@@ -267,7 +267,7 @@ long-run-broken: | check-rtl
 # flow/route.tcl reads the tree.
 SKEW_SCHEDULE := $(ROOT)/flow/skew_schedule.csv
 $(eval $(call stage,cts,$(PLACE_OK),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE) $(SHIFT_SDC)))
-$(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb,$(ROOT)/flow/schedule.tcl))
+$(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb,$(ROOT)/flow/schedule.tcl $(SHIFT_SDC)))
 .PHONY: cts route check-clock check-schedule check-cells
 
 # Schedule trim on the routed layout
@@ -278,7 +278,7 @@ ECO_SPEF     := $(BUILD)/eco/route.spef
 $(ECO_SPEF): $(BUILD)/route/$(TOP).odb $(call stamps,$(ROOT)/flow/extract.tcl $(FLOW_COMMON))
 	@mkdir -p $(@D)
 	EXTRACT_FROM=route $(PNR_RUN) $(ROOT)/flow/extract.tcl 2>&1 | tee $(BUILD)/eco/extract.log
-$(eval $(call stage,eco,$(ECO_SPEF),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE)))
+$(eval $(call stage,eco,$(ECO_SPEF),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE) $(SHIFT_SDC)))
 .PHONY: eco
 
 # Final layout and hand-off views

@@ -1,4 +1,4 @@
-# fsync scan shift mode
+# fsync scan mode: shift and capture at scan_clk
 
 # Clock
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 # Mode
 # Shift mode holds test_mode high, so every clock_mux passes scan_clk and the resets stay inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds scan_en high: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # The tester parks the functional clocks low in shift: each glitch-free clock_mux (OA222 with a consensus term) keeps an arc from them otherwise.
 set_case_analysis 0 [get_ports {core_clk ring_clk time_clk}]
 # The tester holds the reset pins inactive in shift; test_mode also masks each synchronised reset.
@@ -48,12 +46,20 @@ set_input_delay  {*}$scan_io -min 0.0          [get_ports scan_in*]
 set_output_delay {*}$scan_io -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan_io -min 0.0          [get_ports scan_out*]
 
+# Scan enable
+# scan_en is left free, so the flow builds and repairs its tree and the
+# capture cycle at scan_clk is timed too. It switches between shift and
+# capture under the same tester budget as scan_in, and must settle at every
+# scan flop and clock gate within one scan_clk period.
+set_input_delay  {*}$scan_io -max $scan_budget [get_ports scan_en]
+set_input_delay  {*}$scan_io -min 0.0          [get_ports scan_en]
+
 # Functional ports
 # Their budgets belong to the functional mode. Here one scan period bounds
 # them, so that nothing is left untimed.
 set func_in  [get_ports {smp_in_valid smp_in_chan* smp_in_i* smp_in_q* ring_in_valid ring_in_data* time_in_value*}]
 set func_out [get_ports {smp_out_valid smp_out_chan* smp_out_i* smp_out_q* est_valid est_data* ring_out_valid ring_out_data*}]
-# Functional inputs reach only D pins, which scan_en = 1 deselects while the chains shift; bounded, not budgeted.
+# Functional inputs reach only D pins, which take them in the capture cycle alone; bounded by one scan period, not budgeted.
 set_max_delay $scan_period -from $func_in
-# Functional outputs change with the shifting flops but nobody reads them during shift; bounded, not budgeted.
+# Functional outputs change with the shifting flops and are not observed in test; bounded by one scan period, not budgeted.
 set_max_delay $scan_period -to $func_out

@@ -128,10 +128,10 @@ report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
 # ---- hold on the extracted wires ----
 # A hold miss on the extracted wires is mended by a slower flavour of the
 # cell that drives the endpoint, which keeps the footprint and the wires.
-# Hold repair with buffers found no room beside the history tiles' word
-# image, where the one miss of this layout lies. A swap stays only when the
-# endpoint then holds with the margin at FF and SS, and every setup path
-# through the cell keeps 10 ps at SS.
+# The route stage repairs hold on the global routes with 5 ps in hand, and
+# the fill then takes every free site, so no buffer can be added here. A
+# swap stays only when the endpoint then holds with the margin at FF and SS,
+# and every setup path through the cell keeps 10 ps at SS.
 set hold_margin 2.0
 set setup_floor 10.0
 proc hold_misses {corner margin} {
@@ -157,37 +157,42 @@ proc cell_setup {inst corner} {
     if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
     return 1e9
 }
-set misses [lsort -unique [concat [hold_misses ff $hold_margin] [hold_misses ss $hold_margin]]]
-set mended 0
-foreach pin $misses {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
+proc mend_hold {mode} {
+    global db hold_margin setup_floor
+    set misses [lsort -unique [concat [hold_misses ff $hold_margin] [hold_misses ss $hold_margin]]]
+    set mended 0
+    foreach pin $misses {
+        if {$mode ne "func"} { flow::note "$mode mode: hold at $pin under $hold_margin ps, not mended"; continue }
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [$driver isDoNotTouch]} { flow::note "hold miss at $pin: no driver to slow"; continue }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base flavour]} continue
+        set next [dict get [dict create SL L L R R ""] $flavour]
+        set before [list [pin_hold $pin ff] [pin_hold $pin ss]]
+        if {$next eq "" || [$db findMaster ${base}_ASAP7_75t_$next] eq "NULL"} {
+            flow::note "hold miss at $pin: $master has no slower flavour"
+            continue
+        }
+        $driver swapMaster [$db findMaster ${base}_ASAP7_75t_$next]
+        set after [list [pin_hold $pin ff] [pin_hold $pin ss]]
+        set setup [cell_setup $driver ss]
+        if {[tcl::mathfunc::min {*}$after] >= $hold_margin && $setup >= $setup_floor} {
+            incr mended
+            flow::note [format "hold at %s: %s to %s, hold %.2f/%.2f to %.2f/%.2f ps at ff/ss, setup through it %.1f ps" \
+                $pin $master ${base}_ASAP7_75t_$next {*}$before {*}$after $setup]
+        } else {
+            $driver swapMaster [$db findMaster $master]
+            flow::note [format "hold at %s: %s kept, a slower flavour gives hold %.2f/%.2f ps and setup %.1f ps" \
+                $pin $master {*}$after $setup]
+        }
     }
-    if {$driver eq "" || [$driver isDoNotTouch]} { flow::note "hold miss at $pin: no driver to slow"; continue }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base flavour]} continue
-    set next [dict get [dict create SL L L R R ""] $flavour]
-    set before [list [pin_hold $pin ff] [pin_hold $pin ss]]
-    if {$next eq "" || [$db findMaster ${base}_ASAP7_75t_$next] eq "NULL"} {
-        flow::note "hold miss at $pin: $master has no slower flavour"
-        continue
-    }
-    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_$next]
-    set after [list [pin_hold $pin ff] [pin_hold $pin ss]]
-    set setup [cell_setup $driver ss]
-    if {[tcl::mathfunc::min {*}$after] >= $hold_margin && $setup >= $setup_floor} {
-        incr mended
-        flow::note [format "hold at %s: %s to %s, hold %.2f/%.2f to %.2f/%.2f ps at ff/ss, setup through it %.1f ps" \
-            $pin $master ${base}_ASAP7_75t_$next {*}$before {*}$after $setup]
-    } else {
-        $driver swapMaster [$db findMaster $master]
-        flow::note [format "hold at %s: %s kept, a slower flavour gives hold %.2f/%.2f ps and setup %.1f ps" \
-            $pin $master {*}$after $setup]
-    }
+    flow::note "$mode mode: [llength $misses] hold endpoints under $hold_margin ps, $mended mended by a slower flavour"
 }
-flow::note "[llength $misses] hold endpoints under $hold_margin ps, $mended mended by a slower flavour"
+mend_hold func
 foreach {corner side} {ss max ff min ss min} {
     flow::note "after the eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
 }
@@ -264,6 +269,20 @@ foreach port $held_ports { set_case_analysis 0 [get_ports $port] }
 flow::note "[dict size $drivers] drivers of nets within 5% of the slew limit, $faster_count given a faster flavour; $left pins left within 5%"
 foreach {corner side} {ss max ff min} {
     flow::note "after the slew mend: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
+}
+
+# ---- shift mode on the extracted wires ----
+# The shift constraints leave scan_en free, so the capture paths, the scan
+# enable tree and the gated registers' shift paths are timed here too. A
+# miss is only reported: a slower flavour here would be judged against the
+# shift period, not the functional one.
+set_mode shift
+flow::read_constraints $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+mend_hold shift
+report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_shift_ff.rpt
+foreach {corner side} {ss max ff min ss min} {
+    flow::note "shift mode after the eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
 }
 
 flow::save eco

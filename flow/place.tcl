@@ -41,6 +41,17 @@ flow::note "$port_buffers inputs buffered beside buffer_ports"
 
 global_placement -incremental -timing_driven -density $cfg::place_density
 
+# Repair slew, load and fanout
+# The functional mode holds scan_en and test_mode constant, and the timer
+# gives a constant net no slew, so the repair would pass over their trees.
+# Their case analysis is lifted for it. The margins cover the routed wires,
+# which on the scan enable tree came out up to 20% above this estimate.
+set switching [get_ports {scan_en test_mode}]
+unset_case_analysis $switching
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $switching
+
 # Report timing at the slow corner
 # Clocks are still ideal and the parasitics come from placement.
 estimate_parasitics -placement

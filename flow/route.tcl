@@ -6,7 +6,9 @@ flow::begin route
 
 # The clock tree is built, so the port budgets count from its mean arrival.
 set ::clock_tree_built 1
-flow::load_stage cts
+# The shift constraints come first, for their hold repair on the global
+# routes; the functional ones replace them after it.
+flow::load_stage cts $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set dir [flow::stage_dir route]
 set block [ord::get_db_block]
@@ -14,6 +16,47 @@ set block [ord::get_db_block]
 # ---- global route ----
 # Signals on M2 to M7 and clocks on M4 to M7 (flow::routing_layers); M8
 # and M9 carry the power mesh alone.
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+proc worst {corner side} {
+    with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]
+    set slack ""
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+    }
+    return $slack
+}
+
+# ---- repair on the global routes ----
+# The routes move clock and data arrivals by a few ps from the tree's
+# estimate, and the fill later takes every free site. Slew and hold are
+# repaired here, hold in both modes with the tree stage's margin, while the
+# rows still have room.
+set hold_margin 5.0
+# The shift constraints leave scan_en free, so the repair of slew sees its
+# tree here.
+repair_design -slew_margin 20 -cap_margin 20
+report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_shift_before_repair.rpt
+flow::note "shift mode on the global routes: hold slack at ff [worst ff min] ps before repair"
+repair_timing -hold -hold_margin $hold_margin
+flow::note "shift mode on the global routes: hold slack at ff [worst ff min] ps after repair"
+
+set_mode func
+flow::read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_checks -corner ss -path_delay max -format end -group_path_count 20 > $dir/setup_before_repair.rpt
+report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_before_repair.rpt
+flow::note "functional mode on the global routes: setup slack at ss [worst ss max] ps, hold slack at ff [worst ff min] ps before repair"
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Route again over the repaired placement
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 
 # overflow: the router writes one marker a congested edge
@@ -28,16 +71,6 @@ if {[file exists $dir/congestion.rpt]} {
 flow::note "global route: $overflow congestion markers"
 
 estimate_parasitics -global_routing
-proc worst {corner side} {
-    with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]
-    set slack ""
-    foreach line [split $text "\n"] {
-        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
-            if {$slack eq "" || $value < $slack} { set slack $value }
-        }
-    }
-    return $slack
-}
 report_checks -corner ss -path_delay max -group_path_count 5 > $dir/setup_ss_global.rpt
 report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff_global.rpt
 set setup_ss [worst ss max]

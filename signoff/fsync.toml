@@ -38,7 +38,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first placement"
 
-# Scan ports: shift data 2 ns after scan_clk, 40% of its period each way
+# Scan ports: shift data and scan enable 2 ns after scan_clk, 40% of its period each way
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -48,6 +48,11 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 # Reset pins reach only their two-stage synchronisers
 [[crossing]]
