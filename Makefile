@@ -335,16 +335,26 @@ $(VIEW_LEF): $(BUILD)/final/$(TOP).odb $(VIEW_SDC) $(call stamps,$(ROOT)/flow/vi
 views: $(VIEW_LIBS) $(VIEW_LEF)
 
 # Collect the hand-off
-# GDS, LEF, Liberty at each corner, netlist, SPEF, the constraints of both
-# modes as written and as the timer holds them, and the skew schedule with
-# each scheduled sink's planned and achieved arrival.
+# The routed database, GDS, LEF, Liberty at each corner, netlist, SPEF, the
+# constraints of both modes as written and as the timer holds them on the
+# routed layout, and the skew schedule with each scheduled sink's planned
+# and achieved arrival. A view that is missing or empty stops the target.
 HANDOFF_DIR  := $(ROOT)/build/handoff
+HANDOFF_VIEWS := $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v \
+                 $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc \
+                 $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) $(CHECK_DIR)/check_schedule.log \
+                 $(CHECK_DIR)/schedule_achieved.csv
 handoff: $(FINAL_GDS) views check-schedule
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef \
-	   $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) \
-	   $(CHECK_DIR)/check_schedule.log $(CHECK_DIR)/schedule_achieved.csv $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	@missing=0; \
+	 for view in $(HANDOFF_VIEWS); do \
+	   if [ -s $$view ]; then cp $$view $(HANDOFF_DIR)/; \
+	   else echo "handoff: missing or empty: $$view"; missing=1; fi; \
+	 done; \
+	 if [ $$missing -ne 0 ]; then echo "handoff: FAIL, a view is missing"; exit 1; fi
+	@echo "handoff: collected in $(HANDOFF_DIR)"
+	@cd $(HANDOFF_DIR) && ls -l | tail -n +2 | awk '{ printf "  %12d  %s\n", $$5, $$9 }'
 
 # Check the tree, the schedule and the cell mix
 # They read the final DEF with its extracted parasitics.
@@ -426,6 +436,15 @@ signoff: handoff
 
 own-checks: $(OWN_CHECKS)
 	@echo "own checks: $(words $(OWN_CHECKS)) passed"
+
+# Cells by design unit
+# Synthesis flattens the design, so combinational cells are counted with
+# the unit of the registers they feed.
+UNIT_LEFS    := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
+.PHONY: unit-cells
+unit-cells: $(SYNTH_NET) $(BUILD)/final/$(TOP).odb
+	python3 $(ROOT)/scripts/unit_cells.py $(SYNTH_NET) $(UNIT_LEFS)
+	python3 $(ROOT)/scripts/unit_cells.py $(FINAL_DIR)/$(TOP).v $(UNIT_LEFS)
 
 # Placement picture for the README
 LEF_DIR      := $(PLATFORM_DIR)/lef
