@@ -446,11 +446,13 @@ unit-cells: $(SYNTH_NET) $(BUILD)/final/$(TOP).odb
 	python3 $(ROOT)/scripts/unit_cells.py $(SYNTH_NET) $(UNIT_LEFS)
 	python3 $(ROOT)/scripts/unit_cells.py $(FINAL_DIR)/$(TOP).v $(UNIT_LEFS)
 
-# Placement picture for the README
-LEF_DIR      := $(PLATFORM_DIR)/lef
-picture: $(PLACE_OK)
-	python3 $(ROOT)/scripts/layout_picture.py $(PLACED_DEF) $(ROOT)/doc/figures/placed.png \
-	  $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(LEF_DIR)/fake*.lef)
+# Layout picture for the README
+# Every cell of the final layout in the colour of its unit
+UNIT_MAP     := $(FINAL_DIR)/$(TOP).units
+picture: $(BUILD)/final/$(TOP).odb
+	python3 $(ROOT)/scripts/unit_cells.py --map $(UNIT_MAP) $(FINAL_DIR)/$(TOP).v $(UNIT_LEFS)
+	python3 $(ROOT)/scripts/layout_picture.py --units $(UNIT_MAP) $(FINAL_DIR)/$(TOP).def \
+	  $(ROOT)/doc/figures/layout.png $(UNIT_LEFS)
 
 # Tests of continuous integration
 SIGNOFF_OUT  := $(ROOT)/build/signoff
