@@ -33,15 +33,16 @@ proc worst {corner side} {
 # ---- repair on the global routes ----
 # The routes move clock and data arrivals by a few ps from the tree's
 # estimate, and the fill later takes every free site. Slew and hold are
-# repaired here, hold in both modes with the tree stage's margin, while the
-# rows still have room.
-set hold_margin 5.0
+# repaired here while the rows still have room. Only the ends that miss
+# hold are padded, up to 2 ps: padding every end under the tree stage's
+# 5 ps again cost 5,500 buffers and took the block over 100,000 cells.
+set hold_margin 2.0
 # The shift constraints leave scan_en free, so the repair of slew sees its
 # tree here.
 repair_design -slew_margin 20 -cap_margin 20
 report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_shift_before_repair.rpt
 flow::note "shift mode on the global routes: hold slack at ff [worst ff min] ps before repair"
-repair_timing -hold -hold_margin $hold_margin
+flow::repair_hold_misses $hold_margin
 flow::note "shift mode on the global routes: hold slack at ff [worst ff min] ps after repair"
 
 set_mode func
@@ -53,7 +54,7 @@ report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir
 flow::note "functional mode on the global routes: setup slack at ss [worst ss max] ps, hold slack at ff [worst ff min] ps before repair"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+flow::repair_hold_misses $hold_margin
 detailed_placement
 
 # Route again over the repaired placement

@@ -14,6 +14,16 @@ namespace eval flow {
 # Messages
 proc flow::note {text} { puts "flow: $text" }
 
+# Repair hold where it misses
+# Plain OpenROAD pads every end under the margin. The tool layer may give a
+# repair that pads only the ends that miss (FLOW_HOOKS).
+proc flow::repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
 proc flow::fail {text} {
     puts "ERROR: flow: $text"
     exit 1
