@@ -13,8 +13,11 @@ SYNTH_SCRIPT   := $(ROOT)/tools/synth.tcl
 SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Layout stages
-# One stage script a call. The tool exits after the script.
+# One stage script a call. The tool exits after the script. Every stage
+# sources the hooks, so they count among its inputs.
 PNR_RUN         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+export FLOW_HOOKS := $(ROOT)/tools/pnr_hooks.tcl
+FLOW_COMMON    += $(FLOW_HOOKS)
 
 # Checks that read DEF
 # OpenROAD cannot read laypnr's database, so these run in OpenROAD on the DEF.
