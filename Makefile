@@ -340,7 +340,7 @@ views: $(VIEW_LIBS) $(VIEW_LEF)
 # routed layout, and the skew schedule with each scheduled sink's planned
 # and achieved arrival. A view that is missing or empty stops the target.
 HANDOFF_DIR  := $(ROOT)/build/handoff
-HANDOFF_VIEWS := $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v \
+HANDOFF_VIEWS  = $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v \
                  $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc \
                  $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) $(CHECK_DIR)/check_schedule.log \
                  $(CHECK_DIR)/schedule_achieved.csv
