@@ -55,11 +55,13 @@ set_input_delay  {*}$scan_io -max $scan_budget [get_ports scan_en]
 set_input_delay  {*}$scan_io -min 0.0          [get_ports scan_en]
 
 # Functional ports
-# Their budgets belong to the functional mode. Here one scan period bounds
-# them, so that nothing is left untimed.
+# In a capture cycle every register of the chip runs on scan_clk, so the
+# functional ports are timed against it with the scan ports' budget. An
+# untimed input would reach the capture registers as an asynchronous
+# crossing.
 set func_in  [get_ports {smp_in_valid smp_in_chan* smp_in_i* smp_in_q* ring_in_valid ring_in_data* time_in_value*}]
 set func_out [get_ports {smp_out_valid smp_out_chan* smp_out_i* smp_out_q* est_valid est_data* ring_out_valid ring_out_data*}]
-# Functional inputs reach only D pins, which take them in the capture cycle alone; bounded by one scan period, not budgeted.
-set_max_delay $scan_period -from $func_in
-# Functional outputs change with the shifting flops and are not observed in test; bounded by one scan period, not budgeted.
-set_max_delay $scan_period -to $func_out
+set_input_delay  {*}$scan_io -max $scan_budget $func_in
+set_input_delay  {*}$scan_io -min 0.0          $func_in
+set_output_delay {*}$scan_io -max $scan_budget $func_out
+set_output_delay {*}$scan_io -min 0.0          $func_out

@@ -54,6 +54,37 @@ name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# Functional ports in the capture cycle, on the scan ports' budget
+[[timing.port]]
+name = "smp_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "time_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "smp_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 # Reset pins reach only their two-stage synchronisers
 [[crossing]]
 scheme = "reset"
