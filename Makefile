@@ -446,6 +446,13 @@ unit-cells: $(SYNTH_NET) $(BUILD)/final/$(TOP).odb
 	python3 $(ROOT)/scripts/unit_cells.py $(SYNTH_NET) $(UNIT_LEFS)
 	python3 $(ROOT)/scripts/unit_cells.py $(FINAL_DIR)/$(TOP).v $(UNIT_LEFS)
 
+# Schedule table for the specification
+# Each SRAM clock pin's planned and achieved arrival at SS and FF, and the
+# spread of each register group.
+.PHONY: schedule-table
+schedule-table: check-schedule
+	python3 $(ROOT)/scripts/schedule_table.py $(CHECK_DIR)/schedule_achieved.csv
+
 # Layout picture for the README
 # Every cell of the final layout in the colour of its unit
 UNIT_MAP     := $(FINAL_DIR)/$(TOP).units
