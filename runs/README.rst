@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause and
 the fix of each run that decided something. ``signoff.csv`` holds the main
-figures of run 10; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
+figures of run 17; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
 later sign-off runs are held within 2% of it.
 
 .. list-table::
@@ -121,3 +121,73 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS
      - 15,774
      - r09_signoff.rst
+   * - 11
+     - working tree before dbe3dda
+     - eco stage on the extracted wires
+     - +64.5 (flow's timer, extracted)
+     - 0
+     - +9.9 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 16,281 (102,404 cells)
+     - r10_closure.rst
+   * - 12
+     - working tree before 4903d3b
+     - global placement, search region
+     - -82.7
+     - -634.4
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - r10_closure.rst
+   * - 13
+     - working tree before 4903d3b
+     - global placement, sample tag region
+     - -51.3
+     - -340.4
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - r10_closure.rst
+   * - 14
+     - b652e4c
+     - GDS, whole sign-off run (``make signoff``)
+     - +78.1 (sign-off, extracted)
+     - 0
+     - +10.3 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; crossings fail in shift
+     - 16,056
+     - r10_closure.rst
+   * - 15
+     - working tree before 8acfed9
+     - eco stage, shift hold padded only where missed
+     - +42.7 (flow's timer, extracted)
+     - 0
+     - -1.1 in shift at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 15,880
+     - r10_closure.rst
+   * - 16
+     - working tree of 8acfed9
+     - eco stage on the extracted wires
+     - +57.6 (flow's timer, extracted)
+     - 0
+     - +8.0 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 16,064
+     - r10_closure.rst
+   * - 17
+     - 8acfed9
+     - GDS, whole sign-off run (``make signoff``)
+     - +67.7 (sign-off, extracted)
+     - 0
+     - +8.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 16,064
+     - r10_closure.rst
