@@ -82,8 +82,8 @@ and the last column names the test or run that covers it. A cover marked
      - Each scheduled sink has a planned arrival at SS and at FF, taken from
        the built tree; early offsets are sized for hold at FF.
      - the schedule check at SS and FF (``make check-schedule``) passes on
-       the routed and trimmed layout with extracted parasitics, worst 8.6 ps
-       from plan (run 9)
+       the routed and trimmed layout with extracted parasitics, worst 9.8 ps
+       from plan (run 17)
    * - R8
      - A reset synchroniser that asserts asynchronously drives registers that
        take it as a synchronous reset. A ring reset falling just before an
@@ -127,8 +127,9 @@ and the last column names the test or run that covers it. A cover marked
        line's 1,024, and two samples of one channel can fall into its slot.
      - serious
      - ROWS is fixed at 4 and the rate stays at the required 68.75 MS/s; the
-       50,000 cells are treated as an estimate.
-     - specification, Rates
+       50,000 cells were an estimate, and the specification gives the
+       measured size by unit.
+     - specification, Rates (Size)
    * - R13
      - After a ring reset the ring shows ``run`` = 0 while the core still runs.
        If the ring's copy decided, a template write would reach the memory

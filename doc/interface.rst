@@ -117,7 +117,7 @@ All core_clk ports are sampled and driven on the rising edge.
      - in
      - scan_clk
      - south
-     - scan shift enable
+     - 1 shifts the chains, 0 captures; settles within one scan_clk period
    * - ``scan_in``, ``scan_out``
      - 16 each
      - in, out

@@ -35,8 +35,119 @@ between two of its slots. ROWS = 4 therefore keeps up exactly, and it is
 fixed at 4. A fifth or sixth row would only be busy at a higher sample rate
 than the one required, would need more delay-line capacity than four banks
 give (1,280 or 1,536 beats in 4,096 cycles, against 1,024) and would need a
-second held write in the history. The planned 50,000 cells is an estimate,
-and the count at the first synthesis is recorded in the run records.
+second held write in the history.
+
+Size
+~~~~
+
+The first estimate of 50,000 cells was low. At ROWS = 4 the block holds
+83,041 standard cells after synthesis and 99,216 after layout (run 17).
+The sign-off command counts 82,890 of them, buffers and ties aside,
+against its bar of 1.5 times the 100,000 planned. ``make unit-cells``
+counts the cells by unit. Synthesis flattens the design, so each
+combinational cell is counted with the unit of the registers it feeds. The
+correlator and the four frequency searches hold about half of the cells,
+and the history banks the largest share of the area.
+
+.. list-table:: Cells by unit (synthesis, and the final layout of run 17)
+   :header-rows: 1
+
+   * - Unit
+     - Cells after synthesis
+     - Cells in the final layout
+     - Area in the final layout (um2)
+   * - ingress
+     - 460
+     - 472
+     - 74.2
+   * - history
+     - 5,124
+     - 6,122
+     - 13,311.5
+   * - slot control
+     - 693
+     - 722
+     - 101.0
+   * - window
+     - 3,075
+     - 3,541
+     - 511.0
+   * - correlator
+     - 21,678
+     - 22,548
+     - 3,818.1
+   * - segment accumulator
+     - 3,977
+     - 4,421
+     - 1,796.3
+   * - frequency search
+     - 24,175
+     - 24,960
+     - 4,287.0
+   * - peak ordering
+     - 6,420
+     - 6,813
+     - 1,095.7
+   * - estimator
+     - 4,705
+     - 4,976
+     - 710.3
+   * - stamp store
+     - 6,879
+     - 7,461
+     - 1,864.8
+   * - delay line
+     - 648
+     - 718
+     - 1,510.2
+   * - ring node
+     - 781
+     - 796
+     - 128.8
+   * - ring registers
+     - 2,474
+     - 2,615
+     - 468.7
+   * - core configuration
+     - 1,540
+     - 1,597
+     - 268.0
+   * - station time
+     - 382
+     - 415
+     - 80.3
+   * - template memory
+     - 15
+     - 18
+     - 1,405.9
+   * - clock muxes
+     - 4
+     - 5
+     - 0.6
+   * - reset synchronisers
+     - 12
+     - 12
+     - 3.4
+   * - top level
+     - 16
+     - 0
+     - 0.0
+   * - clock tree
+     - 0
+     - 1,145
+     - 239.2
+   * - hold buffers
+     - 0
+     - 9,650
+     - 751.0
+   * - port buffers
+     - 0
+     - 226
+     - 19.7
+   * - total (macros included)
+     - 83,058
+     - 99,233
+     - 32,445.7
 
 Units and pipeline
 ------------------
@@ -344,8 +455,11 @@ scan_clk   5 ns          shift mode only     every register, through one ``clock
 
 Setup uncertainty is 3% of each period (27.3 ps on core_clk) and hold
 uncertainty 8 ps. The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
-and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), each with its own
-constraint file, each timed at SS, TT and FF with 5% OCV.
+and ``shift`` (``test_mode`` = 1), each with its own constraint file, each
+timed at SS, TT and FF with 5% OCV. The shift mode leaves ``scan_en`` free,
+so it times both the shift and the capture cycles at scan_clk. ``scan_en``
+and every functional port then have the scan ports' budget: 0 to 2 ns
+(40% of the scan period) from the mean scan_clk arrival at the registers.
 
 Each domain's reset pin passes through a two-stage ``sync_cell`` and one more
 register in ``reset_sync``, so its assertion and release are both synchronous
@@ -507,11 +621,13 @@ Hand-off
 --------
 
 ``make handoff`` builds the layout from the committed files and collects
-the hand-off views in ``build/handoff``:
+the hand-off views in ``build/handoff``. It lists what it collected and stops
+when a view is missing or empty.
 
 ==================================  ==========================================================
 File                                Contents
 ==================================  ==========================================================
+``fsync.odb``                       the routed database of the final stage
 ``fsync.gds``                       the routed layout, with the kit's cells; the SRAMs are
                                     empty cells that carry their LEF names
 ``fsync.lef``                       the abstract, with supply pins on the M9 straps
@@ -528,38 +644,39 @@ File                                Contents
 ``skew_schedule.csv``               the planned arrivals
 ``schedule_achieved.csv``           each scheduled sink's planned and achieved arrival at SS
                                     and FF, from ``make check-schedule``
+``check_schedule.log``              that check's report
 ==================================  ==========================================================
 
 Offsets count from the mean arrival of the unscheduled core_clk registers,
-311.4 ps at SS and 203.9 ps at FF. The achieved arrivals below come from run
-9, on the routed and trimmed layout with extracted parasitics. The worst
-sink is 8.6 ps from its plan. Arrivals that
-involve the SRAMs' clock pins rest on the typical-only SRAM views and are
-estimates.
+323.4 ps at SS and 212.9 ps at FF. The achieved arrivals below come from run
+17, on the routed and trimmed layout with extracted parasitics, and were
+printed by ``make schedule-table``. The worst sink is 9.8 ps from its plan
+(delay bank 0 at FF). Arrivals that involve the SRAMs' clock pins rest on
+the typical-only SRAM views and are estimates.
 
-=================================================  ========  ==============  ========  ==============
-Sink                                               Plan SS   Achieved SS     Plan FF   Achieved FF
-=================================================  ========  ==============  ========  ==============
-``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42       -36.9           -25       -23.7
-``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42       -38.0           -25       -29.7
-``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42       -37.9           -25       -33.6
-``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42       -41.3           -25       -33.3
-``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42       -39.5           -25       -30.6
-``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42       -38.1           -25       -30.8
-``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42       -39.0           -25       -30.5
-``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42       -34.7           -25       -32.6
-``u_template.u_macro/clk``                         -70       -66.2           -50       -53.5
-``g_row[0].u_accum.u_bank.u_macro/rclk``           -58       -54.1           -40       -45.2
-``g_row[1].u_accum.u_bank.u_macro/rclk``           -58       -54.9           -40       -43.3
-``g_row[2].u_accum.u_bank.u_macro/rclk``           -58       -53.2           -40       -42.7
-``g_row[3].u_accum.u_bank.u_macro/rclk``           -58       -55.3           -40       -44.0
-``g_row[0].u_accum.u_bank.u_macro/wclk``           +0        +2.6            +0        -5.6
-``g_row[1].u_accum.u_bank.u_macro/wclk``           +0        +5.0            +0        -4.9
-``g_row[2].u_accum.u_bank.u_macro/wclk``           +0        +1.0            +0        +1.6
-``g_row[3].u_accum.u_bank.u_macro/wclk``           +0        +5.0            +0        -6.0
-``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42       -45.9           -30       -34.5
-``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42       -39.1           -30       -34.3
-``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42       -45.1           -30       -34.0
-``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42       -41.8           -30       -33.7
-peak-list registers (1462)                         +20       +14.3 to +23.9  +12       +8.0 to +15.4
-=================================================  ========  ==============  ========  ==============
+=================================================  =======  ==============  =======  =============
+Sink                                               Plan SS  Achieved SS     Plan FF  Achieved FF
+=================================================  =======  ==============  =======  =============
+``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42      -34.2           -25      -22.6
+``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42      -38.2           -25      -31.8
+``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42      -41.1           -25      -30.2
+``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42      -36.3           -25      -30.4
+``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42      -36.4           -25      -31.2
+``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42      -36.6           -25      -29.8
+``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42      -39.2           -25      -33.8
+``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42      -35.8           -25      -29.9
+``u_template.u_macro/clk``                         -70      -73.2           -50      -53.7
+``g_row[0].u_accum.u_bank.u_macro/rclk``           -58      -58.3           -40      -44.7
+``g_row[1].u_accum.u_bank.u_macro/rclk``           -58      -53.8           -40      -43.2
+``g_row[2].u_accum.u_bank.u_macro/rclk``           -58      -61.1           -40      -39.4
+``g_row[3].u_accum.u_bank.u_macro/rclk``           -58      -54.1           -40      -46.9
+``g_row[0].u_accum.u_bank.u_macro/wclk``           +0       -1.7            +0       -4.5
+``g_row[1].u_accum.u_bank.u_macro/wclk``           +0       +3.5            +0       -2.3
+``g_row[2].u_accum.u_bank.u_macro/wclk``           +0       -4.3            +0       -4.4
+``g_row[3].u_accum.u_bank.u_macro/wclk``           +0       +1.8            +0       -3.7
+``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42      -38.6           -30      -39.8
+``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42      -38.0           -30      -33.3
+``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42      -37.2           -30      -38.9
+``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -41.5           -30      -39.1
+peaks registers (1462)                             +20      +14.9 to +24.3  +12      +6.6 to +16.9
+=================================================  =======  ==============  =======  =============
