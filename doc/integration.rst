@@ -1,0 +1,683 @@
+Integration notes
+=================
+
+``fsync`` is one flat ASAP7 block that acquires the pilots and frame timing
+of four telemetry channels. The receiver chip places two instances of it for
+eight channels. Each instance takes its own sample stream on the west edge,
+hands the delayed samples and the estimates to its neighbour on the east
+edge, and shares the register ring, station time and scan with the level
+above on the north and south edges. This page gives what you need to place
+the two instances, feed them and time them against the chip.
+
+Every measured figure here comes from run 17, which is ``make signoff`` from
+a clean checkout of commit 8acfed9 on the RTL frozen at commit 2372539
+(``runs/README.rst``), and which passed sign-off. Each table and sentence names its run, so
+that a later run can replace the figures one by one.
+
+Outline and pins
+----------------
+
+The block is a rectangle, long side east to west. Its rows end 2.16 um inside
+the outline on every side, so the outer band holds only the pins and the ends
+of the supply straps.
+
+.. list-table:: Outline (run 17)
+   :header-rows: 1
+
+   * - Box
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die (the abstract's size)
+     - 307.584
+     - 193.860
+     - 59,628
+   * - Core
+     - 303.264
+     - 189.540
+     - 57,481
+
+Each pin is a 0.024 x 0.084 um rectangle on the outline, on M4 on the west
+and east edges and on M5 on the north and south edges. The centres of
+neighbouring pins are at least 0.096 um (two tracks) apart. Positions count
+from the block's lower-left corner.
+
+.. list-table:: Pins (run 17)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Side
+     - Layer
+     - Along the edge (um)
+   * - ``smp_in_valid``, ``smp_in_chan``, ``smp_in_i``, ``smp_in_q``
+     - in
+     - west
+     - M4
+     - y 80.556 to 136.428
+   * - ``smp_out_valid``, ``smp_out_chan``, ``smp_out_i``, ``smp_out_q``
+     - out
+     - east
+     - M4
+     - y 69.324 to 93.612
+   * - ``est_valid``, ``est_data``
+     - out
+     - east
+     - M4
+     - y 146.220 to 179.628
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - north
+     - M5
+     - x 242.604 to 251.916
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - north
+     - M5
+     - x 246.348 to 261.900
+   * - ``core_rst_n``, ``ring_rst_n``, ``time_rst_n``
+     - in
+     - north
+     - M5
+     - x 253.836 to 265.068
+   * - ``core_clk``, ``ring_clk``, ``time_clk``
+     - in
+     - north
+     - M5
+     - x 263.820 to 264.108
+   * - ``time_in_value``
+     - in
+     - north
+     - M5
+     - x 266.988 to 292.428
+   * - ``scan_en``, ``test_mode``, ``scan_clk``
+     - in
+     - south
+     - M5
+     - x 169.932, 262.284 and 263.916
+   * - ``scan_in``
+     - in
+     - south
+     - M5
+     - x 4.332 to 303.180
+   * - ``scan_out``
+     - out
+     - south
+     - M5
+     - x 152.844 to 154.956
+
+The abstract has no SYMMETRY statement, so place both instances unturned and
+unmirrored (R0). The sides above hold only in that orientation.
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole outline. Route nothing of the chip across the block, and reach each pin
+from outside its edge. The block asks for no halo beyond its outline, since
+its SRAMs and their halos lie inside the core. Keep to the chip's own rules
+for cells next to a block.
+
+Supply pins
+-----------
+
+The block has one supply, VDD and VSS. Its only supply pins are the M9
+straps, which run north to south over almost the full height. The M8 straps
+below them carry the current along the rows inside the block, are not pins
+and lie under the abstract's obstruction.
+
+.. list-table:: Supply straps (run 17)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Extent (um)
+     - Pin
+   * - M9
+     - VDD
+     - north to south
+     - 28
+     - 1.6
+     - 10.8
+     - x 7.76 to 299.36
+     - y 2.151 to 191.709
+     - yes
+   * - M9
+     - VSS
+     - north to south
+     - 28
+     - 1.6
+     - 10.8
+     - x 5.16 to 296.76
+     - y 2.151 to 191.709
+     - yes
+   * - M8
+     - VDD
+     - east to west
+     - 18
+     - 1.6
+     - 10.8
+     - y 7.76 to 191.36
+     - x 6.96 to 300.16
+     - no
+   * - M8
+     - VSS
+     - east to west
+     - 18
+     - 1.6
+     - 10.8
+     - y 5.16 to 188.76
+     - x 4.36 to 297.56
+     - no
+
+A VSS strap and the VDD strap east of it are 1.0 um apart. Feed every one of
+the 56 M9 straps from the chip's grid. The drop figures below assume that
+each of them is held at the supply.
+
+Using the views
+---------------
+
+``make handoff`` collects the views in build/handoff and lists every file it
+collected with its size. Besides the views below, the hand-off holds the
+netlist (``fsync.v``), its SPEF, the GDS, the routed database (``fsync.odb``)
+and the skew schedule with its achieved arrivals.
+
+``fsync.lef`` is the abstract for placement and routing. It gives the
+outline, the signal and supply pins and the obstruction described above.
+
+``fsync_ss.lib``, ``fsync_tt.lib`` and ``fsync_ff.lib`` are the timing views
+of the three corners. Each was written in a session of its own with only that
+corner's cell libraries loaded, because a session with several corners
+gives the fast view the slow corner's clock-to-output and hides hold misses
+at the level above. Load each view only in the matching corner of your timer.
+
+.. list-table:: Corners of the views (run 17)
+   :header-rows: 1
+
+   * - View
+     - Voltage (V)
+     - Temperature (C)
+     - Minimum period of core_clk (ps)
+   * - ``fsync_ss.lib``
+     - 0.63
+     - 100
+     - 851.4
+   * - ``fsync_tt.lib``
+     - 0.70
+     - 25
+     - 653.5
+   * - ``fsync_ff.lib``
+     - 0.77
+     - 0
+     - 576.0
+
+Note these properties of the views before you time the chip with them:
+
+* Their constraints set no driving cell on the inputs. Your own driver and
+  wire set the input slew, and the view's setup and hold tables follow it,
+  so no driver is counted twice.
+* They limit each output to 92.16 fF of load and 320 ps of slew, and each
+  input to 311 ps of slew (run 17). ``ring_out_data[4]``, ``[7]``, ``[9]``
+  and ``[10]`` may take 184.32 fF.
+* They hold the functional mode alone. ``scan_clk``, ``scan_en`` and
+  ``test_mode`` carry no arc, and ``scan_in`` and ``scan_out`` carry arcs
+  against the functional clocks only, where a 5 ns bound is all that times
+  them. Time the shift mode from the budgets under `Port budgets`_, or flat
+  with the hand-off netlist and SPEF.
+* The SRAMs have one typical timing view, which stands in at every corner
+  with a 10% derate. No port path passes through an SRAM, since every port
+  path starts or ends at a flop. The minimum period of each view covers the
+  internal paths, those through the SRAMs included, and is an estimate.
+
+``func.sdc`` and ``shift.sdc`` in the hand-off are the constraints as
+written. They count every port budget from the mean clock arrival through
+``at_mean_arrival``, which the sign-off command provides, and need it to be
+read. ``fsync.func.sdc`` and ``fsync.shift.sdc`` hold the same constraints
+as the timer holds them on the routed layout, with each budget tied to its
+reference register. Start from these, with the netlist and the SPEF, when
+you time the block flat inside the chip.
+
+Clocks
+------
+
+You provide all four clocks at their pins. The three functional clocks are
+asynchronous to each other, and scan_clk runs only while ``test_mode`` is
+high, for shift and capture cycles alike.
+
+.. list-table:: Clocks (constraints of run 17)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Common with
+     - Setup / hold uncertainty in the block
+   * - core_clk
+     - north
+     - 0.909 ns (1.1 GHz)
+     - the sample source and the neighbour
+     - 27.3 ps / 8 ps
+   * - ring_clk
+     - north
+     - 8 ns (125 MHz)
+     - the other instance and the ring's controller
+     - 240 ps / 8 ps
+   * - time_clk
+     - north
+     - 10 ns (100 MHz)
+     - the other instance and the station time source
+     - 300 ps / 8 ps
+   * - scan_clk
+     - south
+     - 5 ns (200 MHz)
+     - the tester
+     - 150 ps / 8 ps
+
+The block was closed with these uncertainties, 5% derates on cells and wires
+and 10% on the SRAMs. Jitter and skew that the chip adds at the ports beyond
+them must come out of the port margins below.
+
+Each clock pin drives a tree inside the block. To line the block's registers
+up with your own, balance each clock pin as a sink whose insertion delay is
+the block's mean register arrival. That is also the edge every port budget
+counts from.
+
+.. list-table:: Clock arrival at the registers, from the pin (run 17, sign-off timing)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean SS / TT / FF (ps)
+     - Earliest to latest at SS (ps)
+     - Earliest to latest at FF (ps)
+     - Port registers from the mean, SS (ps)
+   * - core_clk
+     - 20,065
+     - 324.3 / 252.4 / 214.3
+     - 305.6 to 347.6
+     - 200.7 to 230.2
+     - 8.9
+   * - ring_clk
+     - 1,018
+     - 347.5 / 259.2 / 209.4
+     - 345.7 to 348.6
+     - 208.2 to 211.1
+     - 1.7
+   * - time_clk
+     - 71
+     - 340.4 / 249.4 / 197.1
+     - 339.9 to 340.8
+     - 196.5 to 197.8
+     - 0.5
+   * - scan_clk (shift)
+     - 21,154
+     - 461.4 / 362.5 / 309.4
+     - 442.8 to 484.8
+     - 278.5 to 326.3
+     - 21.5
+
+The core_clk registers include the peak-list registers, which the skew
+schedule clocks late. The flow's own check counts the unscheduled registers
+alone and gives a mean of 323.4 ps at SS and 212.9 ps at FF, with insertion
+from 305.5 to 340.5 ps at SS (run 17). The SRAM clock pins are not counted
+in either. Their planned and achieved arrivals are in
+``schedule_achieved.csv``.
+
+The views also carry the spread of each tree as clock-tree-path arcs. For
+core_clk at SS they run from 229.3 to 343.4 ps at zero input slew (run 17).
+Balance to the mean above, not to the middle of that spread.
+
+Hold scan_clk low in functional use, and hold core_clk, ring_clk and time_clk
+low while ``test_mode`` is high. Each mode was timed with the other clocks
+parked low, because each clock mux keeps an arc from its unused input.
+
+Port budgets
+------------
+
+Each budget counts from the edge as it reaches the register nearest the
+block's mean register arrival at that corner. When your tree delivers the
+edge to your own registers at the same moment, the budgets apply to your
+side as they stand.
+
+.. list-table:: Port budgets (constraints of run 17)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Hold
+   * - ``smp_in_*``
+     - core_clk
+     - valid at most 360 ps after the edge
+     - may change from the edge on
+   * - ``smp_out_*``, ``est_*``
+     - core_clk
+     - valid at least 410 ps before the neighbour instance's edge
+     - held until the edge
+   * - ``ring_in_*``
+     - ring_clk
+     - valid at most 3.6 ns after the edge
+     - may change from the edge on
+   * - ``ring_out_*``
+     - ring_clk
+     - valid at least 3.6 ns before the next edge
+     - held until the edge
+   * - ``time_in_value``
+     - time_clk
+     - valid at most 4.0 ns after the edge
+     - may change from the edge on
+   * - ``scan_in``
+     - scan_clk
+     - valid at most 2.0 ns after the edge
+     - may change from the edge on
+   * - ``scan_out``
+     - scan_clk
+     - valid at least 2.0 ns before the next edge
+     - held until the edge
+   * - ``scan_en``
+     - scan_clk
+     - valid at most 2.0 ns after the edge
+     - may change from the edge on
+   * - ``smp_in_*``, ``ring_in_*``, ``time_in_value`` in the shift mode
+     - scan_clk
+     - valid at most 2.0 ns after the edge
+     - may change from the edge on
+   * - ``smp_out_*``, ``est_*``, ``ring_out_*`` in the shift mode
+     - scan_clk
+     - valid at least 2.0 ns before the next edge
+     - held until the edge
+   * - ``test_mode``
+     - none
+     - static in each mode
+     -
+   * - ``core_rst_n``, ``ring_rst_n``, ``time_rst_n``
+     - none
+     - asynchronous, bounded by one period of the reset's own clock to its
+       synchroniser
+     - not timed
+
+The east outputs are taken by the neighbour instance, so their 410 ps count
+back from the neighbour's core_clk edge, and their 2.0 ns in the shift mode
+from its scan_clk edge. If the neighbour's registers see the clock later or
+earlier than this block's mean arrival, that skew adds to or takes from the
+budget.
+
+The margins below are what each budget leaves at the port registers. An input
+may arrive later than its budget by the setup margin, and change before the
+edge by the hold margin. An output leaves its pin earlier than its budget
+needs by the setup margin, and holds after the edge for the hold margin.
+
+.. list-table:: Margins at the port registers (run 17, sign-off timing, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``smp_in_*``
+     - 142.3 / 270.5 / 337.0
+     - 161.9 / 105.3 / 68.2
+   * - ``smp_out_*``
+     - 329.9 / 374.4 / 400.6
+     - 88.7 / 58.6 / 41.0
+   * - ``est_*``
+     - 285.0 / 345.5 / 380.3
+     - 113.8 / 77.1 / 55.5
+   * - ``ring_in_*``
+     - 3,396.6 / 3,644.1 / 3,778.3
+     - 82.6 / 52.1 / 33.2
+   * - ``ring_out_*``
+     - 3,831.9 / 3,938.8 / 3,999.1
+     - 219.0 / 147.2 / 106.5
+   * - ``time_in_value``
+     - 5,418.7 / 5,514.2 / 5,564.0
+     - 91.1 / 58.0 / 34.3
+   * - ``scan_in`` (shift)
+     - 2,406.6 / 2,535.7 / 2,605.6
+     - 91.8 / 48.8 / 22.8
+   * - ``scan_out`` (shift)
+     - 2,409.2 / 2,553.0 / 2,634.4
+     - 81.7 / 57.5 / 43.3
+   * - ``scan_en`` (shift)
+     - 1,212.7 / 1,737.5 / 2,022.0
+     - 152.0 / 90.2 / 52.8
+   * - functional inputs (shift)
+     - 2,063.3 / 2,302.2 / 2,428.7
+     - 61.4 / 41.2 / 29.8
+   * - functional outputs (shift)
+     - 2,522.8 / 2,640.4 / 2,708.6
+     - 88.1 / 59.3 / 41.8
+   * - ``core_rst_n``
+     - 868.2 / 880.7 / 886.3
+     - not timed
+   * - ``ring_rst_n``
+     - 7,936.0 / 7,956.4 / 7,966.1
+     - not timed
+   * - ``time_rst_n``
+     - 9,957.2 / 9,970.0 / 9,976.2
+     - not timed
+
+The sign-off command writes these paths for each mode and corner under
+``timing/MODE/CORNER`` of its output folder. A timing run of its own is
+``signoff run signoff/fsync.toml --only slack`` with an ``--out`` folder of
+your own.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The pin passes a two-stage
+synchroniser and one more register, and every register of the domain takes
+the result as a synchronous reset. Both edges are therefore synchronised to
+the domain's own clock, which must run while the pin is low and when it
+rises. The interface description (Resets) gives the exact cycles.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Beats in flight are lost, sample indices restart at 0 and every
+       channel returns to search. The core runs on register defaults with
+       ``run`` at 0 until the ring sends the registers again, within 1 us of
+       the reset's end. The template memory keeps its contents, and a
+       template write that the ring had started completes afterwards.
+   * - ``ring_rst_n``
+     - The registers return to their defaults and the sticky bits clear. The
+       core keeps its configuration and runs on. The ring port forwards
+       nothing during the reset.
+   * - ``time_rst_n``
+     - Station time snapshots turn invalid within 10 core cycles, and stamps
+       stay invalid until the first snapshot after the reset.
+
+A pin that is low across one rising edge of its clock resets the domain for
+at least one cycle. Because the pin is asynchronous, hold it low for at least
+two periods of its own clock (1.818 ns, 16 ns and 20 ns), so that one edge
+samples it cleanly whatever its phase. In the bench runs of run 17
+the shortest resets were 30 core cycles, 3 ring cycles and 170 time cycles.
+
+Sequence the resets as follows:
+
+1. Start core_clk, ring_clk and time_clk, with ``test_mode`` and ``scan_en``
+   low and scan_clk low.
+2. Pull all three reset pins low and release them.
+3. Wait for STATUS bit 1 (configuration loaded). The template memory is not
+   cleared by any reset, so load the templates with ``run`` at 0 before you
+   set it.
+
+Reset the ring nodes of both instances together. A node in reset forwards
+nothing, so a packet that passes through it is lost. The core and time
+resets of one instance do not disturb the other.
+
+After a scan test the registers hold shifted data. Return ``test_mode`` to 0
+and apply all three resets before functional use.
+
+Register ring and station time
+------------------------------
+
+The register ring runs through both instances. Connect ``ring_out_*`` of the
+first instance to ``ring_in_*`` of the second, and the second one's
+``ring_out_*`` back to the ring's controller. Each node forwards a beat two
+ring_clk cycles after it arrived and lowers the hop count by one, so the
+first instance on the ring is addressed with hop count 0 and the second with
+hop count 1 (interface description, Register ring).
+
+The two ring budgets of 3.6 ns add up to 7.2 ns of the 8 ns period, so the
+link between the instances closes on the measured margins, not on the
+budgets. With ring_clk at both pins at the same moment, the link leaves the
+figures below for the wire between the pins and for the second instance's
+ring_clk arriving late.
+
+.. list-table:: Link from one instance's ring_out to the next one's ring_in (run 17, from the sign-off margins, ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Setup, for wire delay plus skew
+     - 6,428.5
+     - 6,782.9
+     - 6,977.4
+   * - Hold, for the second instance's clock arriving late
+     - 301.6
+     - 199.3
+     - 139.7
+   * - Setup in capture cycles at scan_clk
+     - 3,586.1
+     - 3,942.6
+     - 4,137.3
+   * - Hold in capture cycles at scan_clk
+     - 279.2
+     - 179.0
+     - 119.6
+
+The setup figure is the sum of the two setup margins less the part of the
+period that the budgets leave (0.8 ns of ring_clk, 1.0 ns of scan_clk). The
+hold figure is the sum of the two hold margins. The capture rows use the
+shift-mode margins of the ring ports alone, which the table above merges
+with the other functional ports.
+
+Station time comes in as the 64-bit ``time_in_value`` with a new value every
+time_clk cycle. Feed both instances from the same bus and the same time_clk,
+so that their stamps read the same clock. Each instance takes a snapshot
+every fourth time_clk cycle, and a stamp lags the sample's acceptance by at
+most 40 ns plus four core cycles (interface description, Station time stamp).
+
+Scan
+----
+
+The block has 16 full-scan chains, one for each ``scan_in`` and ``scan_out``
+bit. No chain crosses a clock domain. Every scan flop has QN only, so a chain
+of odd length inverts.
+
+.. list-table:: Scan chains of the final netlist (run 17)
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Inverting
+   * - 0, 10, 11
+     - core
+     - 1,434
+     - no
+   * - 1 to 4, 6, 7, 9, 12 to 15
+     - core
+     - 1,433
+     - yes
+   * - 5
+     - ring
+     - 1,018
+     - no
+   * - 8
+     - time
+     - 71
+     - yes
+
+The longest chain takes 1,434 scan_clk cycles to load. In run 17 the shift
+simulation of the final netlist passed through all 16 chains with these
+lengths, order and inversion.
+
+Run a scan test in this order:
+
+1. Stop core_clk, ring_clk and time_clk low, and hold the three reset pins
+   high.
+2. Raise ``test_mode``. Every domain then runs on scan_clk through its clock
+   mux, and the resets are held inactive.
+3. Raise ``scan_en`` and shift at 5 ns. Every clock gate is open while
+   ``scan_en`` is high.
+4. Lower ``scan_en`` for the capture cycles, and raise it again to unload.
+5. Stop scan_clk low, then lower ``test_mode``.
+
+Each clock mux switches combinationally, so change ``test_mode`` only while
+scan_clk and the functional clocks are low. A change while one of them is
+high can clip a pulse.
+
+``scan_en`` has the same budget as ``scan_in``. Change it from a scan_clk
+edge on, and have it valid at most 2.0 ns after that edge. The flow builds
+and repairs the block's scan enable tree, which is timed to settle
+``scan_en`` at every scan flop and clock gate within that scan_clk period, so
+the next edge already captures or shifts as ``scan_en`` asks. Because
+``scan_en`` reaches every scan flop, its margin covers the whole scan_clk
+tree (earliest to latest in the arrival table), not only the port registers.
+
+The shift mode (constraints/shift.sdc) times shift and capture cycles alike.
+In a capture cycle the functional ports are timed against scan_clk with the
+scan ports' budget of 2.0 ns each way, 40% of the period, counted from the
+mean scan_clk arrival. Drive the functional inputs within that budget while
+you capture, and take the functional outputs, the east ones at the neighbour
+included, by the same rule. Their margins are under `Port budgets`_.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power and static drop of one instance (run 17, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at TT, on the bench's full-rate workload
+     - 153.0 mW
+   * - of which the SRAMs
+     - 100.3 mW
+   * - Worst static drop on VDD, at 0.70 V
+     - 7.44 mV (1.06%), at the accumulator bank of row 3
+   * - Worst static drop on VSS, at 0.70 V
+     - 7.83 mV (1.12%), at (201.15, 98.82) um
+   * - Limit for each rail
+     - 2%
+   * - Left to the chip on VDD
+     - 0.94% (6.56 mV)
+   * - Left to the chip on VSS
+     - 0.88% (6.17 mV)
+
+The power is an estimate. The SRAMs' share rests on the kit's typical
+Liberty and on the specification's figure for each bank (2.5 mW for each
+history, template and accumulator bank, 0.5 mW for each delay bank).
+
+The drop was computed with every M9 strap held ideally at the supply. The
+chip's own drop to the straps adds to the block's drop, so the chip's grid
+must keep its share on each rail to the figure left above.
+
+Estimates and unchecked areas
+-----------------------------
+
+The SRAMs have only the kit's typical timing view and no layout. These
+figures rest on that view, or on the specification's power figures:
+
+* timing of the internal paths through the SRAMs, and so the views' minimum
+  period
+* the arrivals at the scheduled SRAM clock pins
+* the power and the static drop
+
+The sign-off DRC ran 258 rules on 124 of the die's 620 windows of 10 um, a
+fifth drawn at random (run 17). The other 496 windows were not checked. Of
+the 98 windows along the outline, where your wires meet the pins, seven were
+drawn and none on the east edge. The deck found no marker beyond the 14
+rules that stock blocks break too, whose 90,952 markers are not judged.
+
+The SRAMs are black boxes taken as their LEF pins in DRC and LVS. The kit has
+no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
+no device. The kit has no antenna rules, so antenna was not checked.
