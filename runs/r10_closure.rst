@@ -132,7 +132,11 @@ clock, so 117 of them read as asynchronous crossings. In a capture cycle
 every register of the chip runs on scan_clk, so the shift constraints now
 give every functional port the scan ports' budget (0 to 2 ns against the
 mean scan_clk arrival) in place of the two bounds (commit 8acfed9). The
-crossing check then passed on that netlist.
+crossing check then passed on that netlist. The budget has a cost: hold
+repair in the scan mode pads the paths from the sample inputs to the
+ingress registers, and their setup margin at SS in the functional mode fell
+from 272.4 ps (run 10) to 142.3 ps (run 17), while their hold margin rose
+from 61.3 to 161.9 ps. Which ends set the padding was not traced.
 
 Mutants
 -------
