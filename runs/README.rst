@@ -191,3 +191,13 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS
      - 16,064
      - r10_closure.rst
+   * - 18
+     - ce89058 (the build of run 17)
+     - release run (``signoff run --release``)
+     - +67.7 (sign-off, extracted)
+     - 0
+     - +8.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
+     - 16,064
+     - r11_release.rst

@@ -115,6 +115,16 @@ None of these is a sign-off miss.
   code, not proved (`tests/README.rst`).
 
 
+## Release
+
+Release 1.0 is the tag `v1.0`. Its layout is run 17, `make signoff` from a
+clean checkout at commit 8acfed9, which ended with `SIGNOFF PASS fsync: 28
+passed` and every own check passing. The release run on that build
+(`signoff run signoff/fsync.toml --release`, run 18, at commit ce89058,
+which adds only the recorded figures) ended with `SIGNOFF PASS fsync: 29
+passed`, with nothing open (`runs/r11_release.rst`). The commits after
+ce89058 change documents only.
+
 ## Building the views
 
 | Command | What it builds or checks |
