@@ -69,11 +69,14 @@ and IR drop.
 
 ## Status
 
-The figures in this README come from run 17, `make signoff` from a
-clean checkout at commit 8acfed9 (`runs/r10_closure.rst`), on the RTL frozen at commit
-2372539. The block is signed off: the run ended with `SIGNOFF PASS fsync: 28 passed` in both
-modes at SS, TT and FF, with the outline's die-area goal in, and every own
-check passed and rejected its bad input. `signoff/pending` is empty.
+All figures in this README come from commit 8acfed9: run 17, `make
+signoff` from a clean checkout of that commit (`runs/r10_closure.rst`), on
+the RTL frozen at commit 2372539, and the release run 18 on the same build
+(`runs/r11_release.rst`). The commits after ce89058 change documents only.
+The block is signed off: run 17 ended with `SIGNOFF PASS fsync: 28 passed`
+in both modes at SS, TT and FF, with the outline's die-area goal in, and
+every own check passed and rejected its bad input. `signoff/pending` is
+empty. What is closed and what is open follows.
 
 The RTL is frozen at commit 2372539, and with it the outline: core
 303.264 x 189.540 um, die 307.584 x 193.860 um, 59,628 um2
