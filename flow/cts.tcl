@@ -10,7 +10,6 @@ set db [ord::get_db]
 
 # legalise the global placement
 detailed_placement
-set_wire_rc -clock -layer M5
 
 # ---- schedule ----
 set schedule [flow::read_schedule [file join $flow::root flow skew_schedule.csv]]

@@ -20,6 +20,11 @@ proc flow::note {text} { puts "flow: $text" }
 proc flow::repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin
 }
+
+# Tie the estimates to extraction
+# Plain OpenROAD estimates wires from the layer RC alone. The tool layer may
+# have its estimates foretell the extraction rules (FLOW_HOOKS).
+proc flow::estimate_rules {} {}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
@@ -87,12 +92,16 @@ proc flow::read_libs {} {
 
 # Set the wire RC
 # The platform gives M8 and M9 no resistance, which stops the power
-# analysis, so they get one here.
+# analysis, so they get one here. Clock wires are priced on M5, where the
+# tree is routed. The estimates then take the extraction rules where the
+# tool layer can.
 proc flow::wire_rc {} {
     variable platform
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+    flow::estimate_rules
 }
 
 # Bar cells from sizing and repair

@@ -25,7 +25,6 @@ if {$spef ne ""} {
     if {![file exists $spef]} { puts "FAIL  input  $spef is missing"; exit 1 }
     foreach corner [dict keys $::cfg::corners] { read_spef -corner $corner $spef }
 } else {
-    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 puts "check_schedule: read $def [expr {$spef ne "" ? "and $spef" : "with estimated parasitics"}] and $schedule_file"
