@@ -461,6 +461,27 @@ picture: $(BUILD)/final/$(TOP).odb
 	python3 $(ROOT)/scripts/layout_picture.py --units $(UNIT_MAP) $(FINAL_DIR)/$(TOP).def \
 	  $(ROOT)/doc/figures/layout.png $(UNIT_LEFS)
 
+# Hold on estimated against extracted wires
+# Each endpoint near hold at FF on the routed layout, timed on the router's
+# global routes and on the extracted wires of the eco stage, by path class.
+# The second run times the estimates on the layer RC alone, as the flow did
+# before its estimates took the extraction rules.
+.PHONY: hold-correlation power-groups
+hold-correlation: $(ECO_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	ESTIMATE=rules CORRELATE_OUT=$(CHECK_DIR)/hold_correlation.csv $(PNR_RUN) $(ROOT)/scripts/hold_correlation.tcl \
+	  2>&1 | tee $(CHECK_DIR)/hold_correlation.log
+	ESTIMATE=layers CORRELATE_OUT=$(CHECK_DIR)/hold_correlation_layers.csv $(PNR_RUN) $(ROOT)/scripts/hold_correlation.tcl \
+	  2>&1 | tee $(CHECK_DIR)/hold_correlation_layers.log
+
+# Standard-cell power by group
+# Sign-off's power run on the workload, per instance, summed by group.
+POWER_DIR    := $(ROOT)/build/signoff/fsync/power
+power-groups:
+	@mkdir -p $(CHECK_DIR)
+	python3 $(ROOT)/scripts/power_groups.py $(POWER_DIR)/instances.tsv $(ROOT)/build/signoff/fsync/report.json \
+	  --csv $(CHECK_DIR)/power_groups.csv
+
 # Tests of continuous integration
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 .PHONY: test test-model test-function test-early picture
