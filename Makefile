@@ -162,10 +162,10 @@ $(BUILD)/cell_models/asap7_%.v: $(CELL_MODELS)
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
 
 # Write the chain lengths, the flop taps and the file list of one netlist
-# Usage: $(call scan_files,NETLIST,DIR)
+# Usage: $(call scan_files,NETLIST,DIR[,CHAIN_LIST])
 define scan_files
 	@mkdir -p $(2)
-	python3 $(ROOT)/tests/scan/scan_chains.py $(SCAN_CHAINS) $(1) $(2)/scan_chains_pkg.sv $(2)/scan_chain_taps.sv
+	python3 $(ROOT)/tests/scan/scan_chains.py $(or $(3),$(SCAN_CHAINS)) $(1) $(2)/scan_chains_pkg.sv $(2)/scan_chain_taps.sv
 	@printf '%s\n' $(CELL_MODELS) $(CELL_COPIES) $(SRAM_MODELS) $(1) \
 	  $(2)/scan_chains_pkg.sv $(2)/scan_chain_taps.sv $(SCAN_TB) > $(2)/files.f
 endef
@@ -179,7 +179,7 @@ check-scan: $(PLACE_OK) $(CELL_COPIES)
 # hold buffers in the chains
 SCAN_FINAL_DIR := $(BUILD)/scan_shift_final
 check-scan-final: $(BUILD)/final/$(TOP).odb $(CELL_COPIES)
-	$(call scan_files,$(FINAL_DIR)/$(TOP).v,$(SCAN_FINAL_DIR))
+	$(call scan_files,$(FINAL_DIR)/$(TOP).v,$(SCAN_FINAL_DIR),$(BUILD)/cts/scan_chains.txt)
 	$(SIM_NETLIST_RUN) scan_shift_tb $(SCAN_FINAL_DIR)/files.f $(SCAN_FINAL_DIR)/scan_shift.log SCAN
 	@echo "check-scan-final: PASS"
 
@@ -266,7 +266,7 @@ long-run-broken: | check-rtl
 # flow/cts.tcl reads the checked placement and the skew schedule, and
 # flow/route.tcl reads the tree.
 SKEW_SCHEDULE := $(ROOT)/flow/skew_schedule.csv
-$(eval $(call stage,cts,$(PLACE_OK),$(ROOT)/flow/schedule.tcl $(SKEW_SCHEDULE) $(SHIFT_SDC)))
+$(eval $(call stage,cts,$(PLACE_OK),$(ROOT)/flow/schedule.tcl $(ROOT)/flow/stitch.tcl $(SKEW_SCHEDULE) $(SHIFT_SDC)))
 $(eval $(call stage,route,$(BUILD)/cts/$(TOP).odb,$(ROOT)/flow/schedule.tcl $(SHIFT_SDC)))
 .PHONY: cts route check-clock check-schedule check-cells
 

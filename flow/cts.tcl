@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] schedule.tcl]
+source [file join [file dirname [info script]] stitch.tcl]
 flow::begin cts
 flow::load_stage place
 set dir [flow::stage_dir cts]
@@ -406,6 +407,14 @@ foreach inst [$block getInsts] {
 }
 flow::note "[llength $offset_buffers] offset buffers; $kept clock buffers kept from repair"
 
+# ---- scan chains by clock arrival ----
+# The chains were stitched by location before the tree. Each is ordered
+# anew from its latest leaf group to its earliest, with 3 ps of tolerance
+# at FF, so that shift needs hold buffers only where the tree gives no
+# other way.
+estimate_parasitics -placement
+flow::restitch_by_arrival [file join [flow::stage_dir place] scan_chains.txt] $dir/scan_chains.txt ff 3.0
+
 # ---- port budgets follow the tree ----
 set ::clock_tree_built 1
 flow::read_constraints $::env(FUNC_SDC)
@@ -415,10 +424,12 @@ report_checks -corner ss -path_delay max -format end -group_path_count 20 > $dir
 report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_before_repair.rpt
 
 # ---- repair ----
-# Hold is repaired at every corner with a few ps in hand for the routes.
-set hold_margin 5.0
+# The estimates foretell the routed wires, so hold is repaired only where it
+# misses, with 2 ps in hand. The route stage pads what the global routes
+# still miss.
+set hold_margin 2.0
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+flow::repair_hold_misses $hold_margin
 detailed_placement
 estimate_parasitics -placement
 
@@ -480,7 +491,7 @@ flow::read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -corner ff -path_delay min -format end -group_path_count 20 > $dir/hold_shift_before_repair.rpt
-repair_timing -hold -hold_margin $hold_margin
+flow::repair_hold_misses $hold_margin
 detailed_placement
 estimate_parasitics -placement
 report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_shift_ff.rpt

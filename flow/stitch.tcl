@@ -283,3 +283,180 @@ proc flow::by_x {a b} {
     set xb [lindex [flow::centre $b] 0]
     expr {$xa < $xb ? -1 : ($xa > $xb ? 1 : 0)}
 }
+
+# Restitch the chains by clock arrival
+# A hop from a flop to one that the tree clocks later needs hold padding in
+# shift, so after the tree each chain keeps its flops and its ports but runs
+# from its latest leaf group to its earliest. Flops that share a leaf net
+# form a group. The next group is the nearest of those within the tolerance
+# of the latest one left, so no hop reaches a flop clocked more than the
+# tolerance later, and no lockup latch is needed.
+proc flow::read_chains {file} {
+    set fh [open $file]
+    set chains {}
+    foreach line [split [read $fh] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> k clock length]} {
+            set current $k
+            dict set chains $k [dict create clock $clock flops {}]
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} { flow::fail "chain $current: no flop $name" }
+            dict with chains $current { lappend flops $inst }
+        }
+    }
+    close $fh
+    return $chains
+}
+
+# Sum the hop lengths of a chain in um
+proc flow::hop_length {flops} {
+    set total 0.0
+    set last ""
+    foreach inst $flops {
+        set here [flow::centre $inst]
+        if {$last ne ""} {
+            set total [expr {$total + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+        }
+        set last $here
+    }
+    return $total
+}
+
+# Remove buffers left with no load
+proc flow::drop_dead_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""} return
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+        set in [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $in
+    }
+}
+
+proc flow::restitch_by_arrival {old_report new_report corner tolerance} {
+    set block [ord::get_db_block]
+    set chains [flow::read_chains $old_report]
+    set firsts [flow::first_stages [flow::flops_by_domain]]
+    set outs [flow::scan_ports $::cfg::scan_out_port]
+    set fh [open $new_report w]
+    puts $fh "# chain port clock length head tail"
+    set report {}
+    dict for {k chain} $chains {
+        set clock [dict get $chain clock]
+        set flops [dict get $chain flops]
+        set head [lindex $flops 0]
+        set tail [lindex $flops end]
+
+        # Group the flops by leaf net
+        set groups {}
+        foreach inst $flops {
+            set clk [$inst findITerm CLK]
+            set time [flow::arrival [sta::db_to_sta_pin $clk] $corner $clock]
+            if {$time eq ""} { flow::fail "no $clock arrival at [$inst getName] at $corner" }
+            dict lappend groups [[$clk getNet] getName] [list $inst $time]
+        }
+        set keyed {}
+        dict for {net members} $groups {
+            set sum 0.0
+            foreach member $members { set sum [expr {$sum + [lindex $member 1]}] }
+            lappend keyed [list $net [expr {$sum / [llength $members]}] [lmap member $members { lindex $member 0 }]]
+        }
+
+        # Order the groups, latest first
+        set position [flow::centre $head]
+        set order {}
+        set worst_step 0.0
+        set previous ""
+        while {[llength $keyed]} {
+            set latest [tcl::mathfunc::max {*}[lmap item $keyed { lindex $item 1 }]]
+            set best -1
+            set best_distance 1e30
+            set i 0
+            foreach item $keyed {
+                if {[lindex $item 1] >= $latest - $tolerance} {
+                    foreach inst [lindex $item 2] {
+                        lassign [flow::centre $inst] x y
+                        set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+                        if {$distance < $best_distance} { set best_distance $distance; set best $i }
+                    }
+                }
+                incr i
+            }
+            set item [lindex $keyed $best]
+            set keyed [lreplace $keyed $best $best]
+            if {$previous ne ""} { set worst_step [expr {max($worst_step, [lindex $item 1] - $previous)}] }
+            set previous [lindex $item 1]
+            set members [flow::nearest_order [lindex $item 2] $position]
+            lappend order {*}$members
+            set position [flow::centre [lindex $members end]]
+        }
+
+        # Move a first stage off the tail
+        set last [expr {[llength $order] - 1}]
+        if {[dict exists $firsts [lindex $order $last]]} {
+            for {set j [expr {$last - 1}]} {$j >= 0} {incr j -1} {
+                if {![dict exists $firsts [lindex $order $j]]} break
+            }
+            set moved [lindex $order $last]
+            set order [lreplace $order $last $last [lindex $order $j]]
+            set order [lreplace $order $j $j $moved]
+        }
+
+        # Find the ends of the old chain
+        set in_net [[$head findITerm SI] getNet]
+        set out_bterm [dict get $outs $k]
+        set out_net [$out_bterm getNet]
+        set out_load $out_bterm
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} { set out_load [[$iterm getInst] findITerm A] }
+        }
+        lassign [flow::trace_source [$out_bterm getNet]] source inversions
+        if {$source ne $tail || $inversions % 2} {
+            flow::fail "chain $k: scan_out does not come from the tail [$tail getName]"
+        }
+
+        # Wire the chain anew
+        set before [flow::hop_length $flops]
+        set after [flow::hop_length $order]
+        set prev $in_net
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            set old [$si getNet]
+            if {$old ne $prev} {
+                $si disconnect
+                flow::drop_dead_buffers $old
+                $si connect $prev
+            }
+            set prev [flow::output_net $inst QN]
+        }
+        if {$out_load eq $out_bterm} {
+            flow::rewire_output $out_bterm $prev
+        } elseif {[$out_load getNet] ne $prev} {
+            set old [$out_load getNet]
+            $out_load disconnect
+            flow::drop_dead_buffers $old
+            $out_load connect $prev
+        }
+
+        # Remove the stitch nets that no pin reads any more
+        foreach inst $order {
+            set net [[$inst findITerm QN] getNet]
+            if {[string match scan_q_* [$net getName]] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                [$inst findITerm QN] disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+
+        puts $fh "chain $k $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+        foreach inst $order { puts $fh "  [$inst getName]" }
+        flow::note [format "chain %d: %d flops in %d leaf groups, worst step to a later group %.1f ps at %s, hops %.0f um (%.0f before)" \
+            $k [llength $order] [dict size $groups] $worst_step $corner $after $before]
+    }
+    close $fh
+}
