@@ -58,10 +58,15 @@ set_input_delay  {*}$scan_io -min 0.0          [get_ports scan_en]
 # In a capture cycle every register of the chip runs on scan_clk, so the
 # functional ports are timed against it with the scan ports' budget. An
 # untimed input would reach the capture registers as an asynchronous
-# crossing.
+# crossing. The chip launches these inputs from its own registers, clocked
+# no earlier than this mean arrival, and an ASAP7 flop's clock to output
+# alone takes 22 ps at FF, so the inputs hold for 20 ps after it. With 0 ps
+# the derates of the scan clock's trunk and mux, which no path from a port
+# shares in the timer, set hold padding that the functional paths carry.
+set capture_hold 20.0
 set func_in  [get_ports {smp_in_valid smp_in_chan* smp_in_i* smp_in_q* ring_in_valid ring_in_data* time_in_value*}]
 set func_out [get_ports {smp_out_valid smp_out_chan* smp_out_i* smp_out_q* est_valid est_data* ring_out_valid ring_out_data*}]
 set_input_delay  {*}$scan_io -max $scan_budget $func_in
-set_input_delay  {*}$scan_io -min 0.0          $func_in
+set_input_delay  {*}$scan_io -min $capture_hold $func_in
 set_output_delay {*}$scan_io -max $scan_budget $func_out
 set_output_delay {*}$scan_io -min 0.0          $func_out

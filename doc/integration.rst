@@ -630,6 +630,17 @@ mean scan_clk arrival. Drive the functional inputs within that budget while
 you capture, and take the functional outputs, the east ones at the neighbour
 included, by the same rule. Their margins are under `Port budgets`_.
 
+In a capture cycle the block takes each functional input to hold for at
+least 20 ps after the mean scan_clk arrival at its registers. Your registers
+that drive these inputs run on scan_clk then too. Clock them no earlier than
+that mean, as the functional budgets already ask for the functional clocks,
+and their clock-to-output delay keeps the 20 ps: an ASAP7 flip-flop takes at
+least 22 ps from clock to output at FF, even in SLVT and with 5% derate,
+before any port driver or wire. With 0 ps
+the block would pad its sample inputs against the skew and derates of its
+own scan clock trunk, which no port path shares in the timer, and the
+padding would cost the functional setup margin of those inputs.
+
 Power and IR drop
 -----------------
 

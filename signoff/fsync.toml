@@ -54,21 +54,22 @@ name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
-# Functional ports in the capture cycle, on the scan ports' budget
+# Functional ports in the capture cycle, on the scan ports' budget; inputs
+# hold 20 ps past the mean scan_clk arrival, as the chip's registers keep them
 [[timing.port]]
 name = "smp_in_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.02, 2.0]
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.02, 2.0]
 
 [[timing.port]]
 name = "time_in_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.02, 2.0]
 
 [[timing.port]]
 name = "smp_out_*"
