@@ -357,6 +357,17 @@ foreach item $freed {
         [expr {$ss - $tree_mean(ss)}] [expr {$ff - $tree_mean(ff)}] [dict get $group ss] [dict get $group ff]]
 }
 
+# Worst distance of any pin from its targets at both corners
+proc pin_error {pins target_ss target_ff} {
+    set worst 0.0
+    foreach corner {ss ff} target [list $target_ss $target_ff] {
+        foreach time [dict values [flow::arrivals $pins $corner]] {
+            set worst [expr {max($worst, abs($time - $target))}]
+        }
+    }
+    return $worst
+}
+
 # ---- late registers ----
 # One buffer a leaf net in front of the group's clock pins on that net.
 foreach group $schedule {
@@ -370,6 +381,7 @@ foreach group $schedule {
         dict lappend by_net [[$iterm getNet] getName] $pin
     }
     set worst_error 0.0
+    set bare_leaves 0
     dict for {net pins} $by_net {
         set sx 0.0
         set sy 0.0
@@ -380,21 +392,40 @@ foreach group $schedule {
         }
         set centre [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
         set name skew_[dict get $group group]
+
+        # Measure the leaf as the tree left it
+        set bare [pin_error $pins $target_ss $target_ff]
+
+        set added {}
         set inst [add_buffer $pins $name $centre]
-        lappend offset_buffers $inst
+        lappend added $inst
         estimate_parasitics -placement
         lassign [tune $inst $pins $target_ss $target_ff] error ss ff
         set chain 1
         while {$error > 8.0 && $ss < $target_ss && $chain < 3} {
             set inst [add_buffer $pins $name $centre]
-            lappend offset_buffers $inst
+            lappend added $inst
             estimate_parasitics -placement
             lassign [tune $inst $pins $target_ss $target_ff] error ss ff
             incr chain
         }
-        set worst_error [expr {max($worst_error, $error)}]
+
+        # Take the buffers out where each pin of the leaf came nearer the
+        # plan without them, as on a late leaf whose smallest delay
+        # overshoots.
+        set buffered [pin_error $pins $target_ss $target_ff]
+        if {$bare <= $buffered} {
+            remove_buffers [lmap item $added { get_cells [$item getName] }]
+            estimate_parasitics -placement
+            set buffered $bare
+            incr bare_leaves
+        } else {
+            lappend offset_buffers {*}$added
+        }
+        set worst_error [expr {max($worst_error, $buffered)}]
     }
-    flow::note [format "%s: %d leaf nets delayed, worst mean error %.1f ps" [dict get $group group] [dict size $by_net] $worst_error]
+    flow::note [format "%s: %d leaf nets, %d delayed, worst pin %.1f ps from plan" [dict get $group group] [dict size $by_net] \
+        [expr {[dict size $by_net] - $bare_leaves}] $worst_error]
 }
 
 # The timing repair must leave the trees and the offsets as they are.
