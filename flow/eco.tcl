@@ -78,7 +78,42 @@ proc trim {chain pins target_ss target_ff} {
         $inst swapMaster [$db findMaster $master]
         $inst setDoNotTouch 1
     }
+
+    # Keep the old flavours where the trim would take hold at the sinks'
+    # own inputs under the floor, as a later SRAM clock pin does. The
+    # sign-off timer read such an end about 3 ps worse than this one.
+    set hold_after [sink_hold $pins]
+    if {$hold_after < $::trim_hold_floor && [lindex $start 3] ne [lindex $best 3]} {
+        foreach inst $chain master [lindex $start 3] {
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $master]
+            $inst setDoNotTouch 1
+        }
+        flow::note [format "trim of %s kept back: hold at its sinks' inputs would be %.2f ps" \
+            [[lindex $chain end] getName] $hold_after]
+        set best $start
+    }
     list $start $best
+}
+
+# Worst hold at FF and SS of the data inputs of the instances behind pins
+set trim_hold_floor 5.0
+proc sink_hold {pins} {
+    set inputs {}
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs [sta::db_to_sta_pin $iterm] }
+        }
+    }
+    set worst 1e9
+    foreach corner {ff ss} {
+        with_output_to_variable text [list report_checks -corner $corner -path_delay min -to $inputs -format end]
+        foreach line [split $text "\n"] {
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} { set worst [expr {min($worst, $slack)}] }
+        }
+    }
+    return $worst
 }
 
 # Trim each SRAM clock pin alone, and each leaf net of the late registers
