@@ -160,6 +160,70 @@ foreach {corner side} {ss max ff min} {
 }
 report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
 
+# ---- power: slower flavours where setup has room ----
+# Registers are LVT and the repairs leave LVT and SLVT logic behind; an RVT
+# twin of the same footprint draws less power at its clock and output. A
+# register goes RVT where its output keeps the register floor of setup
+# slack at every corner, which covers the few ps that its clock to output
+# and setup time grow. A logic cell goes RVT only where its output keeps
+# the logic floor, because a path can hold several such cells. Port
+# buffers, clock cells and clock gates stay. The worst setup after the
+# swaps must keep the repair's floor; else the swaps on the worst paths
+# are taken back.
+set register_floor 60.0
+set logic_floor 150.0
+set recovery_floor 30.0
+proc output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^(input|output)[0-9]+$|^port_buffer_|^clkbuf_|^skew_|^hold[0-9]+$} $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+    if {[regexp {^(ICG|DECAP|FILL|TAP)} $base]} continue
+    set floor [expr {[string match SDF* $base] ? $register_floor : $logic_floor}]
+    if {[output_slack $inst] < $floor} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin ne "NULL"} { lappend candidates [list $inst $master $twin] }
+}
+set recovered {}
+foreach item $candidates {
+    lassign $item inst master twin
+    dict set recovered [get_full_name [sta::db_to_sta_inst $inst]] [list $inst $master]
+    $inst swapMaster $twin
+}
+set taken_back 0
+for {set round 0} {$round < 20} {incr round} {
+    set worst [sta::worst_slack_cmd max]
+    if {$worst >= $recovery_floor} break
+    with_output_to_variable text [list report_checks -path_delay max -slack_max $recovery_floor -group_path_count 50 -format full]
+    set undone 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/\S+ \(} $line -> cell] && [dict exists $recovered $cell]} {
+            lassign [dict get $recovered $cell] inst master
+            $inst swapMaster [$db findMaster $master]
+            dict unset recovered $cell
+            incr undone
+        }
+    }
+    incr taken_back $undone
+    if {!$undone} break
+}
+set by_kind {}
+dict for {name item} $recovered {
+    dict incr by_kind [expr {[string match SDF* [lindex $item 1]] ? "registers" : "logic cells"}]
+}
+flow::note "power: [dict size $recovered] cells to RVT ([join [lmap {kind count} $by_kind { format "%d %s" $count $kind }] {, }]), $taken_back taken back; worst setup [worst ss max] ps at ss"
+
 # ---- hold on the extracted wires ----
 # A hold miss on the extracted wires is mended by a slower flavour of the
 # cell that drives the endpoint, which keeps the footprint and the wires.
