@@ -421,7 +421,8 @@ clean-flow:
 # Sign-off of the level
 # The sign-off command judges the final layout first. The project's own
 # checks follow, every one of them even when one fails, and each is run once
-# on a bad input as well. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# on a bad input as well. The reports of power by group, port margins and
+# hold correlation come last. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
@@ -431,6 +432,7 @@ signoff: handoff
 	@status=0; \
 	 signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory -k own-checks || status=1; \
+	 $(MAKE) --no-print-directory -k power-groups port-margins hold-correlation || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: the level is not signed off, see the lines above"; fi; \
 	 exit $$status
 
@@ -474,13 +476,18 @@ hold-correlation: $(ECO_SPEF)
 	ESTIMATE=layers CORRELATE_OUT=$(CHECK_DIR)/hold_correlation_layers.csv $(PNR_RUN) $(ROOT)/scripts/hold_correlation.tcl \
 	  2>&1 | tee $(CHECK_DIR)/hold_correlation_layers.log
 
-# Standard-cell power by group
-# Sign-off's power run on the workload, per instance, summed by group.
-POWER_DIR    := $(ROOT)/build/signoff/fsync/power
+# Standard-cell power by group, and the margins at the ports
+# Sign-off's power run on the workload, per instance, summed by group, and
+# the worst setup and hold slack of each port group in its timing run.
+SIGNOFF_RUN  := $(ROOT)/build/signoff/fsync
+.PHONY: port-margins
 power-groups:
 	@mkdir -p $(CHECK_DIR)
-	python3 $(ROOT)/scripts/power_groups.py $(POWER_DIR)/instances.tsv $(ROOT)/build/signoff/fsync/report.json \
+	python3 $(ROOT)/scripts/power_groups.py $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_RUN)/report.json \
 	  --csv $(CHECK_DIR)/power_groups.csv
+
+port-margins:
+	python3 $(ROOT)/scripts/port_margins.py $(SIGNOFF_RUN)/timing
 
 # Tests of continuous integration
 SIGNOFF_OUT  := $(ROOT)/build/signoff
