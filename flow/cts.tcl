@@ -54,19 +54,6 @@ foreach inst [$block getInsts] {
 }
 flow::note "$swapped clock gates swapped for SLVT"
 
-# Swap the leaf drivers for LVT
-# The leaf buffers draw most of the tree's internal power, and an LVT one
-# takes about 12% less than its SLVT twin for a few ps more delay. The
-# levels above stay SLVT, and the late leaves are resized below.
-set leaves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
-    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
-    incr leaves
-}
-flow::note "$leaves leaf buffers swapped for LVT"
-
 # The tree builder buffers the short net from core_clk to the two inputs of
 # its clock mux, which costs about 40 ps of insertion for nothing. Remove
 # those buffers so that the port drives the mux directly.
