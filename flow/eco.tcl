@@ -202,10 +202,10 @@ foreach item $candidates {
     $inst swapMaster $twin
 }
 set taken_back 0
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
     set worst [sta::worst_slack_cmd max]
     if {$worst >= $recovery_floor} break
-    with_output_to_variable text [list report_checks -path_delay max -slack_max $recovery_floor -group_path_count 50 -format full]
+    with_output_to_variable text [list report_checks -path_delay max -slack_max $recovery_floor -group_path_count 100 -format full]
     set undone 0
     foreach line [split $text "\n"] {
         if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/\S+ \(} $line -> cell] && [dict exists $recovered $cell]} {
@@ -370,6 +370,70 @@ foreach {corner side} {ss max ff min} {
     flow::note "after the slew mend: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
 }
 
+# ---- sample inputs: surplus hold padding ----
+# The repairs on estimated wires can pad the sample inputs beyond what the
+# extracted wires need in either mode, and that padding comes off their
+# functional setup margin at SS. Each hold buffer between a sample input and
+# its register takes a faster flavour, RVT to LVT and then LVT to SLVT, the
+# last one first, as long as hold at the register keeps the floor at FF and
+# SS. The shift mode is checked
+# below, and a path that falls under the floor there gets its flavours
+# back. A flavour keeps the footprint, so no wire moves.
+set input_floor 10.0
+proc input_chain {bterm} {
+    set cells {}
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(hold|input)[0-9]+$} [$inst getName]]} {
+            return [list $cells [sta::db_to_sta_pin [lindex $loads 0]]]
+        }
+        lappend cells $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return [list $cells ""]
+}
+proc end_hold {pin} {
+    set worst 1e9
+    foreach corner {ff ss} {
+        with_output_to_variable text [list report_checks -corner $corner -path_delay min -to $pin -format end]
+        if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+set faster {R L L SL}
+set input_ends {}
+set quickened {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match smp_in_* $port]} continue
+    lassign [input_chain $bterm] cells pin
+    if {$pin eq ""} { flow::note "sample input $port: no single path to a register"; continue }
+    dict set input_ends $port $pin
+    foreach pass {1 2} {
+        foreach inst [lreverse $cells] {
+            if {![string match hold* [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} continue
+            $inst swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+            if {[end_hold $pin] < $input_floor} {
+                $inst swapMaster [$db findMaster $master]
+                break
+            }
+            dict lappend quickened $port [list $inst $master]
+        }
+    }
+}
+with_output_to_variable text [list report_checks -corner ss -path_delay max -from [get_ports smp_in_*] -format end]
+if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> margin]} {
+    flow::note "sample inputs: [llength [concat {*}[dict values $quickened]]] flavour steps to faster hold buffers, functional setup margin at ss $margin ps"
+}
+
 # ---- shift mode on the extracted wires ----
 # The shift constraints leave scan_en free, so the capture paths, the scan
 # enable tree and the gated registers' shift paths are timed here too. A
@@ -383,5 +447,21 @@ report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_shift_f
 foreach {corner side} {ss max ff min ss min} {
     flow::note "shift mode after the eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner [worst $corner $side] ps"
 }
+
+# Take back the faster flavours of a sample input that misses the floor in
+# the shift mode
+set count 0
+dict for {port swaps} $quickened {
+    if {[end_hold [dict get $input_ends $port]] < $input_floor} {
+        foreach swap [lreverse $swaps] {
+            lassign $swap inst master
+            $inst swapMaster [$db findMaster $master]
+        }
+        flow::note "sample input $port: faster hold buffers taken back, shift hold under $input_floor ps"
+        continue
+    }
+    incr count [llength $swaps]
+}
+flow::note "sample inputs: $count flavour steps kept on [dict size $quickened] paths"
 
 flow::save eco
