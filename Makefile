@@ -421,8 +421,8 @@ clean-flow:
 # Sign-off of the level
 # The sign-off command judges the final layout first. The project's own
 # checks follow, every one of them even when one fails, and each is run once
-# on a bad input as well. The reports of power by group, port margins and
-# hold correlation come last. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# on a bad input as well. The reports of power by group, port margins, hold
+# correlation and the scan hops come last. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
@@ -432,7 +432,7 @@ signoff: handoff
 	@status=0; \
 	 signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory -k own-checks || status=1; \
-	 $(MAKE) --no-print-directory -k power-groups port-margins hold-correlation || status=1; \
+	 $(MAKE) --no-print-directory -k power-groups port-margins hold-correlation shift-hops || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: the level is not signed off, see the lines above"; fi; \
 	 exit $$status
 
@@ -488,6 +488,14 @@ power-groups:
 
 port-margins:
 	python3 $(ROOT)/scripts/port_margins.py $(SIGNOFF_RUN)/timing
+
+# Hold of the scan chain hops
+# Each hop's hold need at FF in the shift mode, split into its clock part,
+# its check and its own path, on the final layout.
+.PHONY: shift-hops
+shift-hops: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	HOPS_OUT=$(CHECK_DIR)/shift_hops.csv $(PNR_RUN) $(ROOT)/scripts/shift_hops.tcl 2>&1 | tee $(CHECK_DIR)/shift_hops.log
 
 # Tests of continuous integration
 SIGNOFF_OUT  := $(ROOT)/build/signoff
