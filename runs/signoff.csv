@@ -1,16 +1,16 @@
 name,figure,value
 fsync,bench_est_latency_cycles,203
 fsync,bench_sample_rate_msps,275.03
-fsync,cell_area_um2,16064.4
+fsync,cell_area_um2,15366.1
 fsync,core_area_um2,57480.7
 fsync,die_area_um2,59628.2
 fsync,excepted_endpoints,1703
 fsync,exceptions,21
-fsync,hold_slack_ns,0.008801
+fsync,hold_slack_ns,0.007388
 fsync,max_delays_ns,25.727
 fsync,period_ns,0.909
-fsync,power_mw,153.022
-fsync,setup_slack_ns,0.067726
+fsync,power_mw,150.58
+fsync,setup_slack_ns,0.031627
 fsync,synth_cells,83041
 fsync,timed_endpoints,112422
-fsync,wire_length_um,891704
+fsync,wire_length_um,891658
