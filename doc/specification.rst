@@ -41,7 +41,7 @@ Size
 ~~~~
 
 The first estimate of 50,000 cells was low. At ROWS = 4 the block holds
-83,041 standard cells after synthesis and 99,216 after layout (run 17).
+83,041 standard cells after synthesis and 91,064 after layout (run 25).
 The sign-off command counts 82,890 of them, buffers and ties aside,
 against its bar of 1.5 times the 100,000 planned. ``make unit-cells``
 counts the cells by unit. Synthesis flattens the design, so each
@@ -49,7 +49,7 @@ combinational cell is counted with the unit of the registers it feeds. The
 correlator and the four frequency searches hold about half of the cells,
 and the history banks the largest share of the area.
 
-.. list-table:: Cells by unit (synthesis, and the final layout of run 17)
+.. list-table:: Cells by unit (synthesis, and the final layout of run 25)
    :header-rows: 1
 
    * - Unit
@@ -58,96 +58,96 @@ and the history banks the largest share of the area.
      - Area in the final layout (um2)
    * - ingress
      - 460
-     - 472
-     - 74.2
+     - 474
+     - 74.7
    * - history
      - 5,124
-     - 6,122
-     - 13,311.5
+     - 5,621
+     - 13,279.2
    * - slot control
      - 693
-     - 722
-     - 101.0
+     - 710
+     - 100.0
    * - window
      - 3,075
-     - 3,541
-     - 511.0
+     - 3,437
+     - 500.3
    * - correlator
      - 21,678
-     - 22,548
-     - 3,818.1
+     - 22,697
+     - 3,819.2
    * - segment accumulator
      - 3,977
-     - 4,421
-     - 1,796.3
+     - 4,422
+     - 1,795.3
    * - frequency search
      - 24,175
-     - 24,960
-     - 4,287.0
+     - 24,902
+     - 4,273.7
    * - peak ordering
      - 6,420
-     - 6,813
-     - 1,095.7
+     - 6,784
+     - 1,090.7
    * - estimator
      - 4,705
-     - 4,976
-     - 710.3
+     - 4,937
+     - 705.9
    * - stamp store
      - 6,879
      - 7,461
-     - 1,864.8
+     - 1,863.1
    * - delay line
      - 648
      - 718
-     - 1,510.2
+     - 1,509.6
    * - ring node
      - 781
-     - 796
-     - 128.8
+     - 798
+     - 128.7
    * - ring registers
      - 2,474
-     - 2,615
-     - 468.7
+     - 2,600
+     - 467.5
    * - core configuration
      - 1,540
-     - 1,597
-     - 268.0
+     - 1,590
+     - 267.1
    * - station time
      - 382
-     - 415
-     - 80.3
+     - 433
+     - 80.9
    * - template memory
      - 15
-     - 18
-     - 1,405.9
+     - 16
+     - 1,405.8
    * - clock muxes
      - 4
-     - 5
+     - 4
      - 0.6
    * - reset synchronisers
      - 12
      - 12
-     - 3.4
+     - 3.5
    * - top level
      - 16
      - 0
      - 0.0
    * - clock tree
      - 0
-     - 1,145
-     - 239.2
+     - 1,247
+     - 200.7
    * - hold buffers
      - 0
-     - 9,650
-     - 751.0
+     - 1,992
+     - 161.1
    * - port buffers
      - 0
      - 226
-     - 19.7
+     - 19.9
    * - total (macros included)
      - 83,058
-     - 99,233
-     - 32,445.7
+     - 91,081
+     - 31,747.4
 
 Units and pipeline
 ------------------
@@ -459,7 +459,10 @@ and ``shift`` (``test_mode`` = 1), each with its own constraint file, each
 timed at SS, TT and FF with 5% OCV. The shift mode leaves ``scan_en`` free,
 so it times both the shift and the capture cycles at scan_clk. ``scan_en``
 and every functional port then have the scan ports' budget: 0 to 2 ns
-(40% of the scan period) from the mean scan_clk arrival at the registers.
+(40% of the scan period) from the mean scan_clk arrival at the registers,
+except that the functional inputs hold for 20 ps after it. The chip drives
+them from its own registers on scan_clk then, and an ASAP7 flip-flop takes
+at least 22 ps from clock to output at FF.
 
 Each domain's reset pin passes through a two-stage ``sync_cell`` and one more
 register in ``reset_sync``, so its assertion and release are both synchronous
@@ -547,7 +550,9 @@ within 15 ps of its plan.
 
 The tree is built of SLVT buffers, and its 347 clock gates are swapped for
 their SLVT twins after the tree is built. With LVT cells the far corner of
-the 1.6:1 outline was 392 ps from the port at SS on estimated wires (run 8). The
+the 1.6:1 outline was 392 ps from the port at SS on estimated wires (run 8).
+LVT leaf buffers alone were tried for power and cost more than they saved,
+because the slower clock edge raised the registers' internal power. The
 core_clk port has its own SLVT buffer beside the pin, which drives the clock
 mux alone.
 
@@ -556,8 +561,10 @@ one beside the tap and one beside the pin, and each leaf net of the peak
 lists gets one to three buffers in front of its registers. The clock tree
 stage sizes them on estimated wires. After routing, the eco stage gives each
 of these buffers the flavour (LVT, RVT or SLVT) that brings its sink nearest
-the plan on the extracted wires. A flavour keeps the footprint and the pins,
-so no wire moves.
+the plan on the extracted wires, unless that would leave hold at the sink's
+own data inputs under 5 ps. A flavour keeps the footprint and the pins, so
+no wire moves. A late leaf keeps its buffers only where they bring every pin
+nearer the plan than the bare leaf does.
 
 The schedule is the file ``flow/skew_schedule.csv``, which the clock tree
 stage reads. Offsets count from the mean arrival of the unscheduled core_clk
@@ -607,15 +614,36 @@ of the 2% limit, and the chip's own drop to the M9 straps comes on top of
 it. The accumulator banks draw 2.5 mW each on 8.4 x 33.6 um and set the
 worst drop.
 
+Synthesis maps the registers to LVT and the logic to RVT, with SLVT where
+a path needs it, and the repairs add LVT and SLVT cells. On the extracted
+wires the eco stage then gives a register its RVT twin where its output
+keeps 60 ps of setup slack at every corner, and a logic cell where it keeps
+150 ps, and takes swaps back on the worst paths until setup keeps 30 ps.
+An RVT register draws less power at its clock pin, which switches every
+cycle. In run 25 the standard cells drew 50.3 mW at TT on the workload, of
+which the registers drew 23.6 mW and the clock tree 9.9 mW (estimates,
+``make power-groups``).
+
 Test
 ----
 
-Full scan uses 16 chains. No chain crosses a clock domain, so no lockup latch
-is needed: the ring and time domains have one chain each, and the core's 14
-chains are balanced within one flip-flop. No chain ends on a synchroniser's
-first stage. Every clock gate is an ICG behind ``clock_gate`` with its test
-enable on ``scan_en``. In shift mode every domain runs on ``scan_clk``
-through its ``clock_mux``.
+Full scan uses 16 chains. No chain crosses a clock domain: the ring and
+time domains have one chain each, and the core's 14 chains are balanced
+within one flip-flop. No chain ends on a synchroniser's first stage. Every
+clock gate is an ICG behind ``clock_gate`` with its test enable on
+``scan_en``. In shift mode every domain runs on ``scan_clk`` through its
+``clock_mux``.
+
+The chains are stitched by location after the first placement, which sets
+each chain's flops, and stitched again in the clock tree stage, once the
+tree is built. Each chain then runs from its latest leaf group to its
+earliest. The flops on one leaf net form a group, and the next group is the
+nearest of those whose mean arrival at FF lies within 3 ps of the latest
+group left. A hop therefore reaches a flop whose group is clocked at most
+3 ps later than its own, and mostly one on the same leaf net, where the
+timer credits the whole common path. Such a hop meets hold with the flop's own clock to
+output, so no lockup latch is needed. The order costs wire: the chains of
+run 25 are 41% longer than the stitch by location left them.
 
 Hand-off
 --------
@@ -648,35 +676,36 @@ File                                Contents
 ==================================  ==========================================================
 
 Offsets count from the mean arrival of the unscheduled core_clk registers,
-323.4 ps at SS and 212.9 ps at FF. The achieved arrivals below come from run
-17, on the routed and trimmed layout with extracted parasitics, and were
-printed by ``make schedule-table``. The worst sink is 9.8 ps from its plan
-(delay bank 0 at FF). Arrivals that involve the SRAMs' clock pins rest on
-the typical-only SRAM views and are estimates.
+316.6 ps at SS and 207.6 ps at FF. The achieved arrivals below come from run
+25, on the routed and trimmed layout with extracted parasitics, and were
+printed by ``make schedule-table``. The worst sink is a peak-list register
+12.3 ps from its plan at SS, and the worst SRAM clock pin is 7.8 ps from
+its plan (history tile 2's even bank at FF). Arrivals that involve the
+SRAMs' clock pins rest on the typical-only SRAM views and are estimates.
 
-=================================================  =======  ==============  =======  =============
-Sink                                               Plan SS  Achieved SS     Plan FF  Achieved FF
-=================================================  =======  ==============  =======  =============
-``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42      -34.2           -25      -22.6
-``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42      -38.2           -25      -31.8
-``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42      -41.1           -25      -30.2
-``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42      -36.3           -25      -30.4
-``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42      -36.4           -25      -31.2
-``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42      -36.6           -25      -29.8
-``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42      -39.2           -25      -33.8
-``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42      -35.8           -25      -29.9
-``u_template.u_macro/clk``                         -70      -73.2           -50      -53.7
-``g_row[0].u_accum.u_bank.u_macro/rclk``           -58      -58.3           -40      -44.7
-``g_row[1].u_accum.u_bank.u_macro/rclk``           -58      -53.8           -40      -43.2
-``g_row[2].u_accum.u_bank.u_macro/rclk``           -58      -61.1           -40      -39.4
-``g_row[3].u_accum.u_bank.u_macro/rclk``           -58      -54.1           -40      -46.9
-``g_row[0].u_accum.u_bank.u_macro/wclk``           +0       -1.7            +0       -4.5
-``g_row[1].u_accum.u_bank.u_macro/wclk``           +0       +3.5            +0       -2.3
-``g_row[2].u_accum.u_bank.u_macro/wclk``           +0       -4.3            +0       -4.4
-``g_row[3].u_accum.u_bank.u_macro/wclk``           +0       +1.8            +0       -3.7
-``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42      -38.6           -30      -39.8
-``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42      -38.0           -30      -33.3
-``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42      -37.2           -30      -38.9
-``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -41.5           -30      -39.1
-peaks registers (1462)                             +20      +14.9 to +24.3  +12      +6.6 to +16.9
-=================================================  =======  ==============  =======  =============
+=================================================  =======  =============  =======  =============
+Sink                                               Plan SS  Achieved SS    Plan FF  Achieved FF
+=================================================  =======  =============  =======  =============
+``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42      -41.9          -25      -29.7
+``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42      -41.4          -25      -25.9
+``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42      -39.3          -25      -30.0
+``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42      -38.3          -25      -28.1
+``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42      -41.6          -25      -32.8
+``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42      -37.7          -25      -25.8
+``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42      -42.2          -25      -29.5
+``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42      -41.4          -25      -32.5
+``u_template.u_macro/clk``                         -70      -71.1          -50      -49.6
+``g_row[0].u_accum.u_bank.u_macro/rclk``           -58      -61.5          -40      -41.9
+``g_row[1].u_accum.u_bank.u_macro/rclk``           -58      -60.9          -40      -41.6
+``g_row[2].u_accum.u_bank.u_macro/rclk``           -58      -58.5          -40      -41.2
+``g_row[3].u_accum.u_bank.u_macro/rclk``           -58      -55.4          -40      -43.4
+``g_row[0].u_accum.u_bank.u_macro/wclk``           +0       +1.3           +0       -2.3
+``g_row[1].u_accum.u_bank.u_macro/wclk``           +0       +3.7           +0       -3.1
+``g_row[2].u_accum.u_bank.u_macro/wclk``           +0       +5.5           +0       -3.3
+``g_row[3].u_accum.u_bank.u_macro/wclk``           +0       -2.1           +0       -3.7
+``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42      -41.2          -30      -32.7
+``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42      -37.6          -30      -30.9
+``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42      -36.4          -30      -31.9
+``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -46.1          -30      -34.7
+peaks registers (1462)                             +20      +7.7 to +25.0  +12      +4.0 to +15.9
+=================================================  =======  =============  =======  =============
