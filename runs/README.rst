@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause and
 the fix of each run that decided something. ``signoff.csv`` holds the main
-figures of run 17; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
+figures of run 25; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
 later sign-off runs are held within 2% of it.
 
 .. list-table::
@@ -201,3 +201,73 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
      - 16,064
      - r11_release.rst
+   * - 19
+     - working tree of 4d82c6e
+     - final stage; sign-off of slack and power
+     - +61.3 (sign-off, extracted)
+     - 0
+     - -0.9 (sign-off, extracted); slack fails at one SRAM input
+     - 0
+     - 0 router markers; decks not run
+     - 15,377 (91,147 cells)
+     - r12_release_1_1.rst
+   * - 20
+     - working tree of f30b2c7
+     - final stage
+     - +47.2 (flow's timer, extracted)
+     - 0
+     - +6.1 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - not counted
+     - r12_release_1_1.rst
+   * - 21
+     - working tree of 5b4770d, late leaves judged by their mean
+     - final stage; sign-off of slack and power
+     - +98.3 (sign-off, extracted)
+     - 0
+     - +1.0 (sign-off, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - not counted
+     - r12_release_1_1.rst
+   * - 22
+     - working tree of f30b2c7, late leaves judged by their mean
+     - final stage
+     - +59.8 (flow's timer, extracted)
+     - 0
+     - +3.6 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - not counted
+     - r12_release_1_1.rst
+   * - 23
+     - eco stage of 25c052b on run 19's routes
+     - eco stage; sign-off of slack and power
+     - +38.4 (sign-off, extracted)
+     - 0
+     - +5.1 (sign-off, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - not counted
+     - r12_release_1_1.rst
+   * - 24
+     - eco stage of 207b060 on run 22's routes
+     - final stage
+     - +30.2 (flow's timer, extracted)
+     - 0
+     - +7.1 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - not counted
+     - r12_release_1_1.rst
+   * - 25
+     - 207b060
+     - GDS, whole sign-off run (``make signoff``)
+     - +31.6 (sign-off, extracted)
+     - 0
+     - +7.4 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 15,366 (91,064 cells)
+     - r12_release_1_1.rst
