@@ -271,3 +271,13 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS
      - 15,366 (91,064 cells)
      - r12_release_1_1.rst
+   * - 26
+     - 8c91e9f (the build of run 25)
+     - release run (``signoff run --release``)
+     - +31.6 (sign-off, extracted)
+     - 0
+     - +7.4 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
+     - 15,366 (91,064 cells)
+     - r12_release_1_1.rst

@@ -282,6 +282,23 @@ Setup fell by 36 ps because the eco stage spends setup slack over 60 ps
 worst scheduled sink is now a late peak-list register, 12.3 ps below its
 +20 ps plan at SS.
 
+Run 26 is the release run, ``signoff run signoff/fsync.toml --release``,
+on the build of run 25, in the same checkout moved to commit 8c91e9f, which
+adds the recorded figures and the pending row of the power target::
+
+  PASS  mutants      2 of 2 items passed
+          note: survivor 25 (all): rtl/history_tile.sv:90: u_history.g_tile[0].u_tile.wrapped stuck at 0
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS fsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off command's release bars pass, and its pending list counts only
+its own checks. The power target is this release's own, so release 1.1 is
+not declared: the row ``power_groups`` in ``signoff/pending`` keeps it
+open. Lower floors for the RVT swaps (45 ps for registers, 100 ps for
+logic, a 25 ps floor) were tried on run 25's routes afterwards and drew
+150.58 mW in all, the same as run 25, because the take-back, which reverts
+every swapped cell on a failing path, then took 800 more registers back.
+
 Hold buffers by path class (``make check-cells``):
 
 =========================  =========  =========

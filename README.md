@@ -153,7 +153,10 @@ named here by its commit. To rebuild one, check out the commit and run
   release 1.0 is 88ea468; the commits after ce89058 up to it change
   documents only.
 - 1.1 is not released; see Status. Its best layout is run 25, at commit
-  207b060.
+  207b060. The release run on that build (run 26, at commit 8c91e9f, which
+  adds the recorded figures and the pending row) ended with `SIGNOFF PASS
+  fsync: 29 passed`; the missed power target is this release's own, which
+  the sign-off command does not judge.
 
 ## Building the views
 
