@@ -161,17 +161,17 @@ foreach {corner side} {ss max ff min} {
 report_checks -corner ff -path_delay min -group_path_count 5 > $dir/hold_ff.rpt
 
 # ---- power: slower flavours where setup has room ----
-# Registers are LVT and the repairs leave LVT and SLVT logic behind; an RVT
+# Registers are LVT and the repairs leave LVT and SLVT logic behind; a slower
 # twin of the same footprint draws less power at its clock and output. A
 # register goes RVT where its output keeps the register floor of setup
 # slack at every corner, which covers the few ps that its clock to output
-# and setup time grow. A logic cell goes RVT only where its output keeps
-# the logic floor, because a path can hold several such cells. Port
-# buffers, clock cells and clock gates stay. The worst setup after the
-# swaps must keep the repair's floor; else the swaps on the worst paths
-# are taken back.
-set register_floor 60.0
-set logic_floor 150.0
+# and setup time grow. A logic cell goes RVT where its output keeps the
+# logic floor, because a path can hold several such cells, and an SLVT one
+# that misses it goes LVT where it keeps the step floor. Port buffers, clock
+# cells and clock gates stay.
+set register_floor 45.0
+set logic_floor 100.0
+set step_floor 50.0
 set recovery_floor 30.0
 proc output_slack {inst} {
     set worst 1e9
@@ -190,39 +190,85 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
     if {[regexp {^(ICG|DECAP|FILL|TAP)} $base]} continue
-    set floor [expr {[string match SDF* $base] ? $register_floor : $logic_floor}]
-    if {[output_slack $inst] < $floor} continue
-    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    set slack [output_slack $inst]
+    if {[string match SDF* $base]} {
+        set slower [expr {$slack >= $register_floor ? "R" : ""}]
+    } elseif {$slack >= $logic_floor} {
+        set slower R
+    } else {
+        set slower [expr {$flavour eq "SL" && $slack >= $step_floor ? "L" : ""}]
+    }
+    if {$slower eq ""} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$slower]
     if {$twin ne "NULL"} { lappend candidates [list $inst $master $twin] }
 }
 set recovered {}
 foreach item $candidates {
     lassign $item inst master twin
-    dict set recovered [get_full_name [sta::db_to_sta_inst $inst]] [list $inst $master]
+    dict set recovered [get_full_name [sta::db_to_sta_inst $inst]] [list $inst $master [$twin getName]]
     $inst swapMaster $twin
 }
-set taken_back 0
-for {set round 0} {$round < 40} {incr round} {
-    set worst [sta::worst_slack_cmd max]
-    if {$worst >= $recovery_floor} break
-    with_output_to_variable text [list report_checks -path_delay max -slack_max $recovery_floor -group_path_count 100 -format full]
-    set undone 0
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/\S+ \(} $line -> cell] && [dict exists $recovered $cell]} {
-            lassign [dict get $recovered $cell] inst master
-            $inst swapMaster [$db findMaster $master]
-            dict unset recovered $cell
-            incr undone
+flow::note "power: [llength $candidates] cells to slower flavours; worst setup [worst ss max] ps at ss"
+
+# Take back swaps until setup keeps the recovery floor
+# Each path under the floor gives back one swap a round: the swapped logic
+# cell with the largest delay on it, or its register where no logic cell on
+# it was swapped. A path holds one or two registers but many logic cells,
+# and a register's swap saves more. A path that shares a cell taken back in
+# the same round waits for the next one, so a swap goes back only where its
+# path still needs it.
+proc take_back_round {floor} {
+    global db recovered
+    with_output_to_variable text [list report_checks -path_delay max -slack_max $floor \
+        -group_path_count 2000 -endpoint_path_count 1 -format full]
+    set undone {}
+    set path {}
+    foreach line [concat [split $text "\n"] Startpoint:] {
+        if {[string match Startpoint:* [string trim $line]]} {
+            if {[llength $path]} {
+                set shared 0
+                foreach item $path {
+                    if {[dict exists $undone [lindex $item 0]]} { set shared 1 }
+                }
+                if {!$shared} {
+                    set logic [lsearch -all -inline -index 2 $path logic]
+                    set pick [lindex [lsort -real -decreasing -index 1 [expr {[llength $logic] ? $logic : $path}]] 0 0]
+                    lassign [dict get $recovered $pick] inst master
+                    $inst swapMaster [$db findMaster $master]
+                    dict unset recovered $pick
+                    dict set undone $pick 1
+                }
+            }
+            set path {}
+            continue
+        }
+        if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)/\S+ \(} $line -> delay cell] && ([dict exists $recovered $cell] || [dict exists $undone $cell])} {
+            set kind logic
+            if {[dict exists $recovered $cell] && [string match SDF* [lindex [dict get $recovered $cell] 1]]} { set kind register }
+            lappend path [list $cell $delay $kind]
         }
     }
+    return [dict size $undone]
+}
+set taken_back 0
+for {set round 1} {$round <= 200} {incr round} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$worst >= $recovery_floor} break
+    set undone [take_back_round $recovery_floor]
     incr taken_back $undone
+    flow::note [format "power: round %d, worst setup %.2f ps, %d swaps taken back" $round $worst $undone]
     if {!$undone} break
+}
+if {[worst ss max] < $recovery_floor} {
+    flow::note "power: setup stays under the recovery floor of $recovery_floor ps with no swap left to take back"
 }
 set by_kind {}
 dict for {name item} $recovered {
-    dict incr by_kind [expr {[string match SDF* [lindex $item 1]] ? "registers" : "logic cells"}]
+    lassign $item inst master twin
+    set kind [expr {[string match SDF* $master] ? "registers" : "logic cells"}]
+    dict incr by_kind "$kind [regsub {^.*_ASAP7_75t_} $master {}] to [regsub {^.*_ASAP7_75t_} $twin {}]"
 }
-flow::note "power: [dict size $recovered] cells to RVT ([join [lmap {kind count} $by_kind { format "%d %s" $count $kind }] {, }]), $taken_back taken back; worst setup [worst ss max] ps at ss"
+flow::note "power: [dict size $recovered] cells to slower flavours ([join [lmap {kind count} $by_kind { format "%d %s" $count $kind }] {, }]), $taken_back taken back; worst setup [worst ss max] ps at ss"
 
 # ---- hold on the extracted wires ----
 # A hold miss on the extracted wires is mended by a slower flavour of the
