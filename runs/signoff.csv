@@ -6,11 +6,11 @@ fsync,core_area_um2,57480.7
 fsync,die_area_um2,59628.2
 fsync,excepted_endpoints,1703
 fsync,exceptions,21
-fsync,hold_slack_ns,0.007388
+fsync,hold_slack_ns,0.009813
 fsync,max_delays_ns,25.727
 fsync,period_ns,0.909
-fsync,power_mw,150.58
-fsync,setup_slack_ns,0.031627
+fsync,power_mw,150.329
+fsync,setup_slack_ns,0.025702
 fsync,synth_cells,83041
 fsync,timed_endpoints,112422
 fsync,wire_length_um,891658
