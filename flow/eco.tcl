@@ -182,10 +182,24 @@ proc output_slack {inst} {
     }
     return $worst
 }
+
+# Find the cells that drive a clock net
+# Besides the tree's buffers these are the clock muxes, the clock gates, the
+# clock port buffers and the shift-mode balance buffers. A slower flavour
+# there would delay every register behind it.
+set clock_drivers {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] 1 }
+    }
+}
+flow::note "power: [dict size $clock_drivers] cells drive clock nets and keep their flavour"
+
 set candidates {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
+    if {[dict exists $clock_drivers $name]} continue
     if {[regexp {^(input|output)[0-9]+$|^port_buffer_|^clkbuf_|^skew_|^hold[0-9]+$} $name]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
