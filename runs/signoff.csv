@@ -9,7 +9,7 @@ fsync,exceptions,21
 fsync,hold_slack_ns,0.009813
 fsync,max_delays_ns,25.727
 fsync,period_ns,0.909
-fsync,power_mw,150.329
+fsync,power_mw,150.33
 fsync,setup_slack_ns,0.025702
 fsync,synth_cells,83041
 fsync,timed_endpoints,112422
