@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause and
 the fix of each run that decided something. ``signoff.csv`` holds the main
-figures of run 25; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
+figures of run 33; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
 later sign-off runs are held within 2% of it.
 
 .. list-table::
@@ -281,3 +281,83 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
      - 15,366 (91,064 cells)
      - r12_release_1_1.rst
+   * - 27
+     - eco stage of bb299ae without the logic-first pick, on run 25's routes
+     - final stage, sign-off power
+     - +30.0 (flow's timer, extracted)
+     - 0
+     - +7.1 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 28
+     - eco stage of bb299ae on run 25's routes
+     - final stage, sign-off slack, electrical and power
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 29
+     - eco stage of bb299ae with floors of 60 and 30 ps, on run 25's routes
+     - final stage, sign-off power
+     - +30.0 (flow's timer, extracted)
+     - 0
+     - +7.2 at FF (flow's timer, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 30
+     - bb299ae
+     - GDS, whole sign-off run (``make signoff``)
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 31
+     - 5e7ac14 (the build of run 30)
+     - release run (``signoff run --release``)
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 32
+     - eco stage of e85b77e on run 25's routes
+     - final stage, sign-off slack and power
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0 router markers; decks not run
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 33
+     - e85b77e
+     - GDS, whole sign-off run (``make signoff``)
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 34
+     - 40135b1 (the build of run 33)
+     - release run (``signoff run --release``)
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst

@@ -314,3 +314,6 @@ mixed                      39         9
 Not judged: DRC on the 496 windows that the deck did not draw; timing,
 power and drop of the SRAMs beyond their typical views and the
 specification's figures; the scan mode in the equivalence proof.
+
+The power target was met later, in runs 27 to 34
+(``r13_power_take_back.rst``).
