@@ -9,8 +9,8 @@ edge, and shares the register ring, station time and scan with the level
 above on the north and south edges. This page gives what you need to place
 the two instances, feed them and time them against the chip.
 
-Every measured figure here comes from run 25, which is ``make signoff`` from
-a clean checkout of commit 207b060 on the RTL frozen at commit 2372539
+Every measured figure here comes from run 33, which is ``make signoff`` from
+a clean checkout of commit e85b77e on the RTL frozen at commit 2372539
 (``runs/README.rst``), and which passed sign-off. Each table and sentence names its run, so
 that a later run can replace the figures one by one.
 
@@ -21,7 +21,7 @@ The block is a rectangle, long side east to west. Its rows end 2.16 um inside
 the outline on every side, so the outer band holds only the pins and the ends
 of the supply straps.
 
-.. list-table:: Outline (run 25)
+.. list-table:: Outline (run 33)
    :header-rows: 1
 
    * - Box
@@ -42,7 +42,7 @@ and east edges and on M5 on the north and south edges. The centres of
 neighbouring pins are at least 0.096 um (two tracks) apart. Positions count
 from the block's lower-left corner.
 
-.. list-table:: Pins (run 25)
+.. list-table:: Pins (run 33)
    :header-rows: 1
 
    * - Ports
@@ -123,7 +123,7 @@ straps, which run north to south over almost the full height. The M8 straps
 below them carry the current along the rows inside the block, are not pins
 and lie under the abstract's obstruction.
 
-.. list-table:: Supply straps (run 25)
+.. list-table:: Supply straps (run 33)
    :header-rows: 1
 
    * - Layer
@@ -193,7 +193,7 @@ corner's cell libraries loaded, because a session with several corners
 gives the fast view the slow corner's clock-to-output and hides hold misses
 at the level above. Load each view only in the matching corner of your timer.
 
-.. list-table:: Corners of the views (run 25)
+.. list-table:: Corners of the views (run 33)
    :header-rows: 1
 
    * - View
@@ -203,15 +203,15 @@ at the level above. Load each view only in the matching corner of your timer.
    * - ``fsync_ss.lib``
      - 0.63
      - 100
-     - 878.7
+     - 879.0
    * - ``fsync_tt.lib``
      - 0.70
      - 25
-     - 679.7
+     - 702.8
    * - ``fsync_ff.lib``
      - 0.77
      - 0
-     - 592.6
+     - 613.6
 
 Note these properties of the views before you time the chip with them:
 
@@ -219,7 +219,7 @@ Note these properties of the views before you time the chip with them:
   wire set the input slew, and the view's setup and hold tables follow it,
   so no driver is counted twice.
 * They limit each output to 92.16 fF of load and 320 ps of slew, and each
-  input to 304 ps of slew (run 25).
+  input to 304 ps of slew (run 33).
 * They hold the functional mode alone. ``scan_clk``, ``scan_en`` and
   ``test_mode`` carry no arc, and ``scan_in`` and ``scan_out`` carry arcs
   against the functional clocks only, where a 5 ns bound is all that times
@@ -245,7 +245,7 @@ You provide all four clocks at their pins. The three functional clocks are
 asynchronous to each other, and scan_clk runs only while ``test_mode`` is
 high, for shift and capture cycles alike.
 
-.. list-table:: Clocks (constraints of run 25)
+.. list-table:: Clocks (constraints of run 33)
    :header-rows: 1
 
    * - Clock
@@ -283,7 +283,7 @@ up with your own, balance each clock pin as a sink whose insertion delay is
 the block's mean register arrival. That is also the edge every port budget
 counts from.
 
-.. list-table:: Clock arrival at the registers, from the pin (run 25, sign-off timing)
+.. list-table:: Clock arrival at the registers, from the pin (run 33, sign-off timing)
    :header-rows: 1
 
    * - Clock
@@ -294,38 +294,38 @@ counts from.
      - Port registers from the mean, SS (ps)
    * - core_clk
      - 20,065
-     - 318.4 / 246.9 / 209.2
-     - 299.2 to 342.0
+     - 318.4 / 246.9 / 209.1
+     - 299.1 to 341.9
      - 196.8 to 224.4
      - 12.7
    * - ring_clk
      - 1,018
-     - 363.4 / 268.8 / 215.1
-     - 362.1 to 367.4
-     - 213.8 to 218.8
+     - 345.3 / 258.5 / 209.6
+     - 344.0 to 349.4
+     - 208.3 to 213.3
      - 1.3
    * - time_clk
      - 71
-     - 359.7 / 260.7 / 203.4
-     - 359.3 to 360.2
-     - 202.9 to 204.0
+     - 341.6 / 250.4 / 197.8
+     - 341.2 to 342.1
+     - 197.3 to 198.4
      - 0.5
    * - scan_clk (shift)
      - 21,154
-     - 445.8 / 348.7 / 296.6
-     - 425.2 to 475.7
-     - 280.9 to 312.0
-     - 27.2
+     - 444.9 / 348.2 / 296.4
+     - 425.5 to 468.3
+     - 271.1 to 312.4
+     - 22.2
 
 The core_clk registers include the peak-list registers, which the skew
 schedule clocks late. The flow's own check counts the unscheduled registers
 alone and gives a mean of 316.6 ps at SS and 207.6 ps at FF, with insertion
-from 299.1 to 332.5 ps at SS (run 25). The SRAM clock pins are not counted
+from 299.0 to 332.5 ps at SS (run 33). The SRAM clock pins are not counted
 in either. Their planned and achieved arrivals are in
 ``schedule_achieved.csv``.
 
 The views also carry the spread of each tree as clock-tree-path arcs. For
-core_clk at SS they run from 225.1 to 337.0 ps at zero input slew (run 25).
+core_clk at SS they run from 225.1 to 337.0 ps at zero input slew (run 33).
 Balance to the mean above, not to the middle of that spread.
 
 Hold scan_clk low in functional use, and hold core_clk, ring_clk and time_clk
@@ -340,7 +340,7 @@ block's mean register arrival at that corner. When your tree delivers the
 edge to your own registers at the same moment, the budgets apply to your
 side as they stand.
 
-.. list-table:: Port budgets (constraints of run 25)
+.. list-table:: Port budgets (constraints of run 33)
    :header-rows: 1
 
    * - Ports
@@ -409,45 +409,45 @@ than its budget allows by the hold margin. An output leaves its pin earlier
 than its budget needs by the setup margin, and holds after the edge for the
 hold margin.
 
-.. list-table:: Margins at the port registers (run 25, sign-off timing, ps)
+.. list-table:: Margins at the port registers (run 33, sign-off timing, ps)
    :header-rows: 1
 
    * - Ports
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - ``smp_in_*``
-     - 276.5 / 351.3 / 393.3
-     - 43.5 / 25.7 / 11.3
+     - 276.2 / 351.6 / 393.9
+     - 43.3 / 26.0 / 11.9
    * - ``smp_out_*``
-     - 281.5 / 343.7 / 379.0
-     - 125.6 / 83.5 / 60.1
+     - 281.6 / 343.4 / 378.3
+     - 125.8 / 83.2 / 59.5
    * - ``est_*``
-     - 230.2 / 312.7 / 357.8
-     - 124.4 / 85.9 / 63.7
+     - 230.4 / 312.3 / 357.2
+     - 143.9 / 96.4 / 69.9
    * - ``ring_in_*``
-     - 3,367.9 / 3,623.1 / 3,761.9
-     - 34.1 / 20.4 / 11.6
+     - 3,370.8 / 3,624.6 / 3,762.5
+     - 37.0 / 21.9 / 12.3
    * - ``ring_out_*``
      - 3,897.5 / 3,988.3 / 4,036.9
      - 160.9 / 107.2 / 75.6
    * - ``time_in_value``
-     - 5,443.8 / 5,529.2 / 5,576.2
-     - 52.6 / 27.6 / 17.3
+     - 5,446.7 / 5,530.8 / 5,576.8
+     - 55.6 / 29.1 / 18.0
    * - ``scan_in`` (shift)
-     - 2,267.9 / 2,453.3 / 2,563.5
-     - 82.3 / 47.6 / 25.8
+     - 2,269.6 / 2,454.0 / 2,562.0
+     - 85.1 / 49.4 / 23.2
    * - ``scan_out`` (shift)
-     - 2,284.0 / 2,479.7 / 2,586.0
-     - 80.3 / 55.0 / 38.3
+     - 2,282.2 / 2,478.7 / 2,587.2
+     - 105.0 / 69.8 / 49.4
    * - ``scan_en`` (shift)
-     - 1,094.9 / 1,659.6 / 1,960.7
-     - 130.7 / 75.7 / 39.5
+     - 1,096.6 / 1,660.7 / 1,959.5
+     - 129.8 / 74.8 / 37.0
    * - functional inputs (shift)
-     - 2,066.6 / 2,305.0 / 2,430.6
-     - 11.0 / 12.6 / 13.0
+     - 2,044.3 / 2,289.6 / 2,418.9
+     - 34.3 / 25.4 / 10.4
    * - functional outputs (shift)
-     - 2,561.9 / 2,669.9 / 2,731.4
-     - 122.0 / 83.1 / 59.3
+     - 2,584.1 / 2,685.3 / 2,736.2
+     - 123.8 / 83.9 / 61.6
    * - ``core_rst_n``
      - 862.2 / 877.4 / 882.7
      - not timed
@@ -494,7 +494,7 @@ rises. The interface description (Resets) gives the exact cycles.
 A pin that is low across one rising edge of its clock resets the domain for
 at least one cycle. Because the pin is asynchronous, hold it low for at least
 two periods of its own clock (1.818 ns, 16 ns and 20 ns), so that one edge
-samples it cleanly whatever its phase. In the bench runs of run 25
+samples it cleanly whatever its phase. In the bench runs of run 33
 the shortest resets were 30 core cycles, 3 ring cycles and 170 time cycles.
 
 Sequence the resets as follows:
@@ -529,7 +529,7 @@ budgets. With ring_clk at both pins at the same moment, the link leaves the
 figures below for the wire between the pins and for the second instance's
 ring_clk arriving late.
 
-.. list-table:: Link from one instance's ring_out to the next one's ring_in (run 25, from the sign-off margins, ps)
+.. list-table:: Link from one instance's ring_out to the next one's ring_in (run 33, from the sign-off margins, ps)
    :header-rows: 1
 
    * - Check
@@ -537,21 +537,21 @@ ring_clk arriving late.
      - TT
      - FF
    * - Setup, for wire delay plus skew
-     - 6,465.4
-     - 6,811.4
-     - 6,998.8
+     - 6,468.3
+     - 6,812.9
+     - 6,999.4
    * - Hold, for the second instance's clock arriving late
-     - 195.0
-     - 127.6
-     - 87.2
+     - 197.9
+     - 129.1
+     - 87.9
    * - Setup in capture cycles at scan_clk
-     - 3,628.5
+     - 3,628.4
      - 3,974.9
-     - 4,162.0
+     - 4,161.7
    * - Hold in capture cycles at scan_clk
-     - 178.0
-     - 111.0
-     - 70.5
+     - 177.9
+     - 111.1
+     - 70.2
 
 The setup figure is the sum of the two setup margins less the part of the
 period that the budgets leave (0.8 ns of ring_clk, 1.0 ns of scan_clk). The
@@ -574,7 +574,7 @@ The block has 16 full-scan chains, one for each ``scan_in`` and ``scan_out``
 bit. No chain crosses a clock domain. Every scan flop has QN only, so a chain
 of odd length inverts.
 
-.. list-table:: Scan chains of the final netlist (run 25)
+.. list-table:: Scan chains of the final netlist (run 33)
    :header-rows: 1
 
    * - Chains
@@ -598,7 +598,7 @@ of odd length inverts.
      - 71
      - yes
 
-The longest chain takes 1,434 scan_clk cycles to load. In run 25 the shift
+The longest chain takes 1,434 scan_clk cycles to load. In run 33 the shift
 simulation of the final netlist passed through all 16 chains with these
 lengths, order and inversion.
 
@@ -646,25 +646,25 @@ padding would cost the functional setup margin of those inputs.
 Power and IR drop
 -----------------
 
-.. list-table:: Power and static drop of one instance (run 25, sign-off)
+.. list-table:: Power and static drop of one instance (run 33, sign-off)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power at TT, on the bench's full-rate workload
-     - 150.6 mW
+     - 150.3 mW
    * - of which the SRAMs
      - 100.3 mW
    * - Worst static drop on VDD, at 0.70 V
      - 7.44 mV (1.06%), at the accumulator bank of row 3
    * - Worst static drop on VSS, at 0.70 V
-     - 7.59 mV (1.08%), at the accumulator bank of row 3
+     - 7.58 mV (1.08%), at the accumulator bank of row 3
    * - Limit for each rail
      - 2%
    * - Left to the chip on VDD
      - 0.94% (6.56 mV)
    * - Left to the chip on VSS
-     - 0.92% (6.41 mV)
+     - 0.92% (6.42 mV)
 
 The power is an estimate. The SRAMs' share rests on the kit's typical
 Liberty and on the specification's figure for each bank (2.5 mW for each
@@ -686,7 +686,7 @@ figures rest on that view, or on the specification's power figures:
 * the power and the static drop
 
 The sign-off DRC ran 258 rules on 124 of the die's 620 windows of 10 um, a
-fifth drawn at random (run 25). The other 496 windows were not checked. Of
+fifth drawn at random (run 33). The other 496 windows were not checked. Of
 the 98 windows along the outline, where your wires meet the pins, six were
 drawn and none on the east edge. The deck found no marker beyond the 15
 rules that stock blocks break too, whose 91,240 markers are not judged.

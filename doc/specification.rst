@@ -41,7 +41,7 @@ Size
 ~~~~
 
 The first estimate of 50,000 cells was low. At ROWS = 4 the block holds
-83,041 standard cells after synthesis and 91,064 after layout (run 25).
+83,041 standard cells after synthesis and 91,064 after layout (run 33).
 The sign-off command counts 82,890 of them, buffers and ties aside,
 against its bar of 1.5 times the 100,000 planned. ``make unit-cells``
 counts the cells by unit. Synthesis flattens the design, so each
@@ -49,7 +49,7 @@ combinational cell is counted with the unit of the registers it feeds. The
 correlator and the four frequency searches hold about half of the cells,
 and the history banks the largest share of the area.
 
-.. list-table:: Cells by unit (synthesis, and the final layout of run 25)
+.. list-table:: Cells by unit (synthesis, and the final layout of run 33)
    :header-rows: 1
 
    * - Unit
@@ -617,12 +617,14 @@ worst drop.
 Synthesis maps the registers to LVT and the logic to RVT, with SLVT where
 a path needs it, and the repairs add LVT and SLVT cells. On the extracted
 wires the eco stage then gives a register its RVT twin where its output
-keeps 60 ps of setup slack at every corner, and a logic cell where it keeps
-150 ps, and takes swaps back on the worst paths until setup keeps 30 ps.
-An RVT register draws less power at its clock pin, which switches every
-cycle. In run 25 the standard cells drew 50.3 mW at TT on the workload, of
-which the registers drew 23.6 mW and the clock tree 9.9 mW (estimates,
-``make power-groups``).
+keeps 45 ps of setup slack at every corner, and a logic cell where it keeps
+100 ps, and an SLVT logic cell that misses that goes LVT where it keeps
+50 ps. Cells that drive a clock net keep their flavour. Swaps are then
+taken back until setup keeps 30 ps, one a round on each path under that
+floor, a logic cell before a register. An RVT register draws less power at
+its clock pin, which switches every cycle. In run 33 the standard cells drew
+50.05 mW at TT on the workload, of which the registers drew 23.5 mW and the
+clock tree 9.9 mW (estimates, ``make power-groups``).
 
 Test
 ----
@@ -643,7 +645,7 @@ group left. A hop therefore reaches a flop whose group is clocked at most
 3 ps later than its own, and mostly one on the same leaf net, where the
 timer credits the whole common path. Such a hop meets hold with the flop's own clock to
 output, so no lockup latch is needed. The order costs wire: the chains of
-run 25 are 41% longer than the stitch by location left them.
+run 33 are 41% longer than the stitch by location left them.
 
 Hand-off
 --------
@@ -677,7 +679,7 @@ File                                Contents
 
 Offsets count from the mean arrival of the unscheduled core_clk registers,
 316.6 ps at SS and 207.6 ps at FF. The achieved arrivals below come from run
-25, on the routed and trimmed layout with extracted parasitics, and were
+33, on the routed and trimmed layout with extracted parasitics, and were
 printed by ``make schedule-table``. The worst sink is a peak-list register
 12.3 ps from its plan at SS, and the worst SRAM clock pin is 7.8 ps from
 its plan (history tile 2's even bank at FF). Arrivals that involve the
@@ -689,23 +691,23 @@ Sink                                               Plan SS  Achieved SS    Plan 
 ``u_history.g_tile[0].u_tile.u_even.u_macro/clk``  -42      -41.9          -25      -29.7
 ``u_history.g_tile[0].u_tile.u_odd.u_macro/clk``   -42      -41.4          -25      -25.9
 ``u_history.g_tile[1].u_tile.u_even.u_macro/clk``  -42      -39.3          -25      -30.0
-``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42      -38.3          -25      -28.1
+``u_history.g_tile[1].u_tile.u_odd.u_macro/clk``   -42      -38.2          -25      -28.1
 ``u_history.g_tile[2].u_tile.u_even.u_macro/clk``  -42      -41.6          -25      -32.8
 ``u_history.g_tile[2].u_tile.u_odd.u_macro/clk``   -42      -37.7          -25      -25.8
 ``u_history.g_tile[3].u_tile.u_even.u_macro/clk``  -42      -42.2          -25      -29.5
 ``u_history.g_tile[3].u_tile.u_odd.u_macro/clk``   -42      -41.4          -25      -32.5
-``u_template.u_macro/clk``                         -70      -71.1          -50      -49.6
+``u_template.u_macro/clk``                         -70      -71.0          -50      -49.6
 ``g_row[0].u_accum.u_bank.u_macro/rclk``           -58      -61.5          -40      -41.9
 ``g_row[1].u_accum.u_bank.u_macro/rclk``           -58      -60.9          -40      -41.6
 ``g_row[2].u_accum.u_bank.u_macro/rclk``           -58      -58.5          -40      -41.2
 ``g_row[3].u_accum.u_bank.u_macro/rclk``           -58      -55.4          -40      -43.4
 ``g_row[0].u_accum.u_bank.u_macro/wclk``           +0       +1.3           +0       -2.3
-``g_row[1].u_accum.u_bank.u_macro/wclk``           +0       +3.7           +0       -3.1
+``g_row[1].u_accum.u_bank.u_macro/wclk``           +0       +3.7           +0       -3.0
 ``g_row[2].u_accum.u_bank.u_macro/wclk``           +0       +5.5           +0       -3.3
 ``g_row[3].u_accum.u_bank.u_macro/wclk``           +0       -2.1           +0       -3.7
 ``u_delay_line.g_bank[0].u_sram.u_macro/clk``      -42      -41.2          -30      -32.7
 ``u_delay_line.g_bank[1].u_sram.u_macro/clk``      -42      -37.6          -30      -30.9
-``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42      -36.4          -30      -31.9
-``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -46.1          -30      -34.7
-peaks registers (1462)                             +20      +7.7 to +25.0  +12      +4.0 to +15.9
+``u_delay_line.g_bank[2].u_sram.u_macro/clk``      -42      -36.3          -30      -31.9
+``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -46.0          -30      -34.7
+peaks registers (1462)                             +20      +7.7 to +24.9  +12      +4.0 to +15.9
 =================================================  =======  =============  =======  =============
