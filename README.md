@@ -13,7 +13,7 @@ places two instances for eight channels (`doc/integration.rst`).
 
 ![Final layout, every cell in the colour of its unit](doc/figures/layout.png)
 
-The picture is the final layout of run 25 (`make picture`). Each cell is
+The picture is the final layout of run 33 (`make picture`). Each cell is
 drawn in the colour of the unit that holds it; a combinational cell counts
 with the unit of the registers it feeds. The SRAMs are outlined in white and
 filled with a dark shade of their unit's colour.
@@ -43,59 +43,57 @@ filled with a dark shade of their unit's colour.
 
 ## Targets and results
 
-Each row names the run that gave its figure (`runs/README.rst`). Run 25
-is `make signoff` from a clean checkout at commit 207b060, on the RTL
+Each row names the run that gave its figure (`runs/README.rst`). Run 33
+is `make signoff` from a clean checkout at commit e85b77e, on the RTL
 frozen at 2372539. Figures that rest on the SRAMs' typical-only views are
 estimates: timing through the SRAMs, the scheduled SRAM clock pins, power
 and IR drop.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sample throughput | at least 275 MS/s | 275.03 MS/s | 25, bench `workload` | met |
-| Estimate latency | at most 400 cycles | 203 cycles | 25, bench `workload` | met |
-| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +31.6 ps (func, SS); +1.09 ns in the scan mode | 25, sign-off | met |
-| Hold, both modes, SS/TT/FF | slack at least 0 | +7.4 ps (FF, both modes) | 25, sign-off | met |
-| Insertion delay, unscheduled core_clk sinks | at most 350 ps | 299.1 to 332.5 ps at SS, extracted | 25, `make check-clock` | met |
-| Skew, unscheduled core_clk sinks | at most 80 ps | 33.4 ps at SS, 22.7 ps at FF | 25, `make check-clock` | met |
-| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | worst 12.3 ps (a peak-list register at SS); largest offset 71.1 ps | 25, `make check-schedule` | met |
-| Hold buffers | under 10% of cell area | 1.05% (1,992 buffers) | 25, `make check-cells` | met |
-| SLVT share | at most 32% of cells | 8.20% | 25, `make check-cells` | met |
-| Static IR drop | at most 2% a rail | 1.08% on VSS, 1.06% on VDD, at 150.6 mW (estimate) | 25, sign-off | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 0 beyond the stock rules on 124 of 620 windows; LVS clean | 25, sign-off | met |
-| Outline | 54% of the scan netlist, 1.6:1, die at most 59,629 um2 | 53.97%, core 303.264 x 189.540 um, die 307.584 x 193.860 um (59,628 um2) | 25, sign-off and `make check-floorplan` | met |
-| Cells | 100,000 planned; sign-off allows 1.5 times that, buffers and ties aside | 83,041 synthesized; 91,064 placed, 82,890 without buffers and ties | 25, sign-off | met; the first estimate of 50,000 was low |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 with the long run (29 of 30 by the short runs alone), 19 of 20 | 25, sign-off | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 25, sign-off | met |
+| Sample throughput | at least 275 MS/s | 275.03 MS/s | 33, bench `workload` | met |
+| Estimate latency | at most 400 cycles | 203 cycles | 33, bench `workload` | met |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +25.7 ps (func, SS); +1.09 ns in the scan mode | 33, sign-off | met |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +9.8 ps (FF, both modes) | 33, sign-off | met |
+| Insertion delay, unscheduled core_clk sinks | at most 350 ps | 299.0 to 332.5 ps at SS, extracted | 33, `make check-clock` | met |
+| Skew, unscheduled core_clk sinks | at most 80 ps | 33.5 ps at SS, 22.7 ps at FF | 33, `make check-clock` | met |
+| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | worst 12.3 ps (a peak-list register at SS); largest offset 71.0 ps | 33, `make check-schedule` | met |
+| Hold buffers | under 10% of cell area | 1.05% (1,992 buffers) | 33, `make check-cells` | met |
+| SLVT share | at most 32% of cells | 5.90% | 33, `make check-cells` | met |
+| Static IR drop | at most 2% a rail | 1.08% on VSS, 1.06% on VDD, at 150.3 mW (estimate) | 33, sign-off | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 0 beyond the stock rules on 124 of 620 windows; LVS clean | 33, sign-off | met |
+| Outline | 54% of the scan netlist, 1.6:1, die at most 59,629 um2 | 53.97%, core 303.264 x 189.540 um, die 307.584 x 193.860 um (59,628 um2) | 33, sign-off and `make check-floorplan` | met |
+| Cells | 100,000 planned; sign-off allows 1.5 times that, buffers and ties aside | 83,041 synthesized; 91,064 placed, 82,890 without buffers and ties | 33, sign-off | met; the first estimate of 50,000 was low |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 with the long run (29 of 30 by the short runs alone), 19 of 20 | 33, sign-off | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 33, sign-off | met |
 
 Release 1.1 set four targets of its own against run 17, the layout of
 release 1.0 (`runs/r12_release_1_1.rst`):
 
-| Target of release 1.1 | Run 17 | Run 25 | State |
+| Target of release 1.1 | Run 17 | Run 33 | State |
 |---|---|---|---|
 | Hold buffers at most 2.5% of the standard-cell area, with fewer placed cells than run 17 | 4.67% (9,650), 99,216 cells | 1.05% (1,992), 91,064 cells | met |
-| Functional setup margin at the sample inputs at SS at least 250 ps | 142.3 ps | 276.5 ps (`make port-margins`) | met |
-| Standard-cell power at TT on the workload at least 5% below run 17's | 52.76 mW | 50.30 mW, 4.68% below (`make power-groups`) | missed, in `signoff/pending` |
+| Functional setup margin at the sample inputs at SS at least 250 ps | 142.3 ps | 276.2 ps (`make port-margins`) | met |
+| Standard-cell power at TT on the workload at least 5% below run 17's | 52.76 mW | 50.05 mW, 5.15% below (`make power-groups`) | met |
 | Every target of the specification, the die-area goal, the schedule, insertion and skew | met | met | met |
 
 ## Status
 
-All figures in this README come from commit 207b060: run 25, `make
+All figures in this README come from commit e85b77e: run 33, `make
 signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of that
-commit (`runs/r12_release_1_1.rst`), on the RTL frozen at commit 2372539.
-The commits after 207b060 add reporting scripts, the recorded figures,
-the pending row and documents; none of them changes a flow stage. The
-block is signed off: run 25 ended with `SIGNOFF PASS fsync: 28 passed` in
-both modes at SS, TT and FF, with the outline's die-area goal in, and
-every own check passed and rejected its bad input.
+commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
+2372539. The commits after e85b77e add the recorded figures and bring the
+documents up to run 33; none of them changes a flow stage. The block is
+signed off: run 33 ended with `SIGNOFF PASS fsync: 28 passed` in both
+modes at SS, TT and FF, with the outline's die-area goal in, and every own
+check passed and rejected its bad input.
 
-Release 1.1 is not released. Its power target was missed by 0.17 mW:
-run 25's standard cells draw 50.30 mW at TT, 4.68% below run 17's
-52.76 mW, against 5%. Most of that power is the registers' clock pins
-(23.6 mW in all), which only clock gates could cut, and synthesis infers
-none on the frozen RTL. The row `power_groups` in `signoff/pending` holds
-the figure and the attempts. Run 25 meets every target of the
-specification and every other target of release 1.1, so it is the layout
-that is signed off, and release 1.0 stays the released one.
+Release 1.1 is released (see Release). Against release 1.0 it has about a
+fifth of the hold buffers, the sample inputs' setup margin back above
+250 ps and 5.15% less standard-cell power at TT, on the same RTL, outline
+and skew schedule. Setup margin pays for the power: the eco stage spends
+setup slack over 30 ps on slower cell flavours, so the worst functional
+setup at SS is +25.7 ps in sign-off, against +67.7 ps in release 1.0.
 
 The RTL is frozen at commit 2372539, and with it the outline: core
 303.264 x 189.540 um, die 307.584 x 193.860 um, 59,628 um2
@@ -116,16 +114,15 @@ The RTL is frozen at commit 2372539, and with it the outline: core
   scan enable tree built and repaired at placement, the clock tree with the
   skew schedule (`flow/skew_schedule.csv`), hold padded only where it
   misses, routing, fill, the eco stage on the extracted wires with its
-  schedule trim, RVT swaps where setup has room and faster flavours for the
-  sample inputs' surplus hold padding, the GDS merge and the hand-off views
-  (`make handoff`).
+  schedule trim, slower cell flavours where setup has room (clock cells
+  left out) and faster flavours for the sample inputs' surplus hold
+  padding, the GDS merge and the hand-off views (`make handoff`).
 - The whole sign-off run and the project's own checks, each seen to fail on
   a bad input, and the reports of power by group, port margins, hold
   correlation and scan hops.
 
 ### Open
 
-- The power target of release 1.1 (`signoff/pending`, row `power_groups`).
 - The DRC deck ran on 124 of the die's 620 windows, as the sign-off
   command draws them; the other windows were not checked.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
@@ -142,7 +139,7 @@ The RTL is frozen at commit 2372539, and with it the outline: core
 
 A tag does not travel with every copy of the repository, so each release is
 named here by its commit. To rebuild one, check out the commit and run
-`make signoff` (run 25 took 82 minutes on 8 threads).
+`make signoff` (run 33 took 74 minutes on 8 threads).
 
 - 1.0 (tag `v1.0`): the layout of run 17, `make signoff` from a clean
   checkout at commit 8acfed9, which ended with `SIGNOFF PASS fsync: 28
@@ -152,11 +149,13 @@ named here by its commit. To rebuild one, check out the commit and run
   passed`, with nothing open (`runs/r11_release.rst`). The last commit of
   release 1.0 is 88ea468; the commits after ce89058 up to it change
   documents only.
-- 1.1 is not released; see Status. Its best layout is run 25, at commit
-  207b060. The release run on that build (run 26, at commit 8c91e9f, which
-  adds the recorded figures and the pending row) ended with `SIGNOFF PASS
-  fsync: 29 passed`; the missed power target is this release's own, which
-  the sign-off command does not judge.
+- 1.1 (tag `v1.1`): the layout of run 33, `make signoff` from a clean
+  checkout at commit e85b77e, which ended with `SIGNOFF PASS fsync: 28
+  passed` and every own check passing. The release run on that build
+  (`signoff run signoff/fsync.toml --release`, run 34, at commit 40135b1,
+  which adds only the recorded figures) ended with `SIGNOFF PASS fsync: 29
+  passed`, with nothing open (`runs/r13_power_take_back.rst`). The commits
+  after 40135b1 change documents only.
 
 ## Building the views
 
