@@ -361,3 +361,23 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
      - 15,366 (91,064 cells)
      - r13_power_take_back.rst
+   * - 35
+     - b768fe6
+     - GDS, whole sign-off run (``make signoff``), repeat of run 33
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst
+   * - 36
+     - b768fe6 (the build of run 35)
+     - release run (``signoff run --release``)
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
+     - 15,366 (91,064 cells)
+     - r13_power_take_back.rst

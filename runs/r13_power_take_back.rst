@@ -149,6 +149,24 @@ release 1.1 is the layout of run 33 at commit 40135b1. Run 31, the release
 run on run 30's build, had also passed with 29 checks; it is not the
 release, because run 30 had the slower clock mux found above.
 
+Runs 35 and 36 repeat the release from a clean checkout of commit b768fe6,
+which changes only documents after 40135b1, on another host with the same
+tool versions. Run 35 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+with an empty build folder, in a checkout that has no locked limits beside
+it (65 minutes). It rewrote ``runs/signoff.csv`` with no change, and its
+figures equal run 33's to the last digit::
+
+  figures: synth_cells=83041 cell_area_um2=15366 power_mw=150.33 setup_slack_ns=0.025702 hold_slack_ns=0.009813
+  SIGNOFF PASS fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  own checks: 12 passed
+
+Run 36 is ``signoff run signoff/fsync.toml --release`` on that build, in a
+checkout beside the locked limits, so the lock is compared too::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not judged
 ----------
 

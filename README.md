@@ -86,7 +86,10 @@ commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
 documents up to run 33; none of them changes a flow stage. The block is
 signed off: run 33 ended with `SIGNOFF PASS fsync: 28 passed` in both
 modes at SS, TT and FF, with the outline's die-area goal in, and every own
-check passed and rejected its bad input.
+check passed and rejected its bad input. Run 35 repeated it from a clean
+checkout of commit b768fe6 on another host and gave the same figures to
+the last digit, and the release run on that build (run 36) passed with 29
+checks.
 
 Release 1.1 is released (see Release). Against release 1.0 it has about a
 fifth of the hold buffers, the sample inputs' setup margin back above
@@ -139,7 +142,8 @@ The RTL is frozen at commit 2372539, and with it the outline: core
 
 A tag does not travel with every copy of the repository, so each release is
 named here by its commit. To rebuild one, check out the commit and run
-`make signoff` (run 33 took 74 minutes on 8 threads).
+`make signoff` (run 33 took 74 minutes on 8 threads, and run 35 took 65 on
+another host).
 
 - 1.0 (tag `v1.0`): the layout of run 17, `make signoff` from a clean
   checkout at commit 8acfed9, which ended with `SIGNOFF PASS fsync: 28
@@ -155,7 +159,9 @@ named here by its commit. To rebuild one, check out the commit and run
   (`signoff run signoff/fsync.toml --release`, run 34, at commit 40135b1,
   which adds only the recorded figures) ended with `SIGNOFF PASS fsync: 29
   passed`, with nothing open (`runs/r13_power_take_back.rst`). The commits
-  after 40135b1 change documents only.
+  after 40135b1 change documents only. Runs 35 and 36 repeated both steps
+  from a clean checkout of b768fe6, with the same figures and `SIGNOFF
+  PASS fsync: 29 passed` in the release run.
 
 ## Building the views
 
