@@ -82,8 +82,9 @@ release 1.0 (`runs/r12_release_1_1.rst`):
 All figures in this README come from commit e85b77e: run 33, `make
 signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of that
 commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
-2372539. The commits after e85b77e add the recorded figures and bring the
-documents up to run 33; none of them changes a flow stage. The block is
+2372539. The commits after e85b77e, up to this one, add the recorded
+figures, the records of runs 33 to 36 and documents; none of them changes
+a flow stage. The block is
 signed off: run 33 ended with `SIGNOFF PASS fsync: 28 passed` in both
 modes at SS, TT and FF, with the outline's die-area goal in, and every own
 check passed and rejected its bad input. Run 35 repeated it from a clean
@@ -103,6 +104,9 @@ The RTL is frozen at commit 2372539, and with it the outline: core
 (`doc/specification.rst`, Floorplan), which the locked limits hold as a goal.
 
 ### Closed
+
+Every target in the tables above is met, and so are the four targets of
+release 1.1. The work that is done:
 
 - The specification, the interface description, the design review and the
   integration notes (`doc/`).
@@ -125,6 +129,8 @@ The RTL is frozen at commit 2372539, and with it the outline: core
   correlation and scan hops.
 
 ### Open
+
+Nothing stands in `signoff/pending`. What is still open or unchecked:
 
 - The DRC deck ran on 124 of the die's 620 windows, as the sign-off
   command draws them; the other windows were not checked.
