@@ -40,3 +40,7 @@ SIM_NETLIST_RUN = $(SIM_RUN) --netlist
 # The tree builder's own bound on skew; without it the tool spends skew on
 # the data paths (350 ps across the core_clk registers).
 export CTS_ARGS ?= -max_skew 50
+
+# Confinement check of an ECO
+# CONFINED_RUN [--differ REGISTERS]... [--new REGISTERS]... GOLDEN CANDIDATE OUT_DIR
+CONFINED_RUN    = EQUIV_TOOL=$(EQUIV_TOOL) $(ROOT)/tools/confined.sh
