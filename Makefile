@@ -52,6 +52,7 @@ FORCE:
 FLOW_COMMON  := $(ROOT)/flow/setup.tcl $(ROOT)/flow/config.tcl $(FUNC_SDC)
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/eco/1_flywheel_magnitude/eco1.mk
 
 export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC CLOCK_PORTS MACROS FUNC_HOLD SCAN_OUTPUTS
 export FLOW_ROOT := $(ROOT)
@@ -300,7 +301,7 @@ STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFO
                 $(foreach macro,$(sort $(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
-.PHONY: final gds views handoff
+.PHONY: final gds views handoff handoff-1.1 collect-handoff
 
 $(KLAYOUT_LYT): $(BUILD)/final/$(TOP).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -339,12 +340,15 @@ views: $(VIEW_LIBS) $(VIEW_LEF)
 # constraints of both modes as written and as the timer holds them on the
 # routed layout, and the skew schedule with each scheduled sink's planned
 # and achieved arrival. A view that is missing or empty stops the target.
-HANDOFF_DIR  := $(ROOT)/build/handoff
+HANDOFF_DIR  := $(ROOT)/build/handoff/1.1
 HANDOFF_VIEWS  = $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v \
                  $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc \
                  $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) $(CHECK_DIR)/check_schedule.log \
                  $(CHECK_DIR)/schedule_achieved.csv
-handoff: $(FINAL_GDS) views check-schedule
+# Release 1.2 is ECO 1 on this layout: `make handoff` collects its views
+# (eco/1_flywheel_magnitude/eco1.mk), and release 1.1's own stay buildable.
+handoff-1.1: collect-handoff
+collect-handoff: $(FINAL_GDS) views check-schedule
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@missing=0; \
@@ -422,17 +426,19 @@ clean-flow:
 # The sign-off command judges the final layout first. The project's own
 # checks follow, every one of them even when one fails, and each is run once
 # on a bad input as well. The reports of power by group, port margins, hold
-# correlation and the scan hops come last. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# correlation and the scan hops come last. Release 1.1 goes first, then ECO 1
+# on its database. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
                 check-floorplan-broken check-scan-broken check-reset-x-broken \
                 check-clock-broken check-schedule-broken check-cells-broken
-signoff: handoff
+signoff: handoff-1.1
 	@status=0; \
 	 signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory -k own-checks || status=1; \
 	 $(MAKE) --no-print-directory -k power-groups port-margins hold-correlation shift-hops || status=1; \
+	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: the level is not signed off, see the lines above"; fi; \
 	 exit $$status
 
@@ -501,7 +507,7 @@ shift-hops: $(FINAL_ODB)
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 .PHONY: test test-model test-function test-early picture
 
-TEST_STEPS   := test-model test-function place check-floorplan check-floorplan-broken equivalence check-scan check-reset-x test-early
+TEST_STEPS   := test-model test-function test-eco1 place check-floorplan check-floorplan-broken equivalence check-scan check-reset-x test-early
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
