@@ -160,3 +160,12 @@ check-confined-broken: eco1
 	 if ! grep -F 'points outside the allowed set differ' $(ECO1_BUILD)/broken/confined/verdict.txt | grep -qF "$$name:"; then \
 	   echo "check-confined-broken: FAIL, the check did not name $$name"; exit 1; fi; \
 	 echo "check-confined-broken: PASS, the check rejects the copy and names $$name"
+
+# Timing of release 1.1 and ECO 1 on their extracted wires
+# The flow's own timer in both modes at SS and FF, for the record.
+.PHONY: eco1-timing
+eco1-timing: eco1
+	FLOW_BUILD=$(ECO1_BUILD)/timing/1.1 ECO_FINAL=$(RELEASE_FLOW)/final $(PNR_RUN) $(ECO1_SRC)/timing.tcl \
+	  2>&1 | grep '^flow:' | tee $(ECO1_BUILD)/timing_1.1.log
+	FLOW_BUILD=$(ECO1_BUILD)/timing/1.2 ECO_FINAL=$(ECO1_FLOW)/final $(PNR_RUN) $(ECO1_SRC)/timing.tcl \
+	  2>&1 | grep '^flow:' | tee $(ECO1_BUILD)/timing_1.2.log
