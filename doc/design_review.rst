@@ -138,3 +138,170 @@ and the last column names the test or run that covers it. A cover marked
      - The core's active ``run`` alone decides, STATUS bit 0 shows it, and
        every write of CTRL is sent to the core, even with an unchanged value.
      - bench run ``ring_reset``
+
+ECO 1, the flywheel estimate's magnitude
+----------------------------------------
+
+The change of release 1.2 was reviewed the same way before its patches were
+written. Rows E1 to E6 come from the review of the plan. Rows E7 to E18 come
+from a second review, which was given only the specification, the interface
+and the change, and worked the state sequences, both CHECK_COUNT cases, a
+FLYWHEEL_COUNT of 0, each reset alone, ``run`` toggled, PILOT_SEL and
+thresholds changed in flywheel, scan capture and random start states through
+the text. It found no case in which the text gives a wrong estimate word.
+Rows E14 to E17 concern release 1.1's own text, which the ECO does not
+change, and their covers are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - CHECK_COUNT = 1, FLYWHEEL_COUNT = 2. A channel locked at one
+       magnitude, ``run`` toggled, PILOT_SEL and templates changed, then a
+       pair of another magnitude goes from search straight to lock. A
+       register written only for pairs in window keeps the old magnitude, and
+       the next miss sends it.
+     - serious
+     - The magnitude is written on every declared pair that gives an
+       estimate, the condition of the bin and delay. The interface says so
+       and says that the three are not reset.
+     - the straight-lock part of bench run ``lost`` (fails on release 1.1 and
+       on a register written in window only)
+   * - E2
+     - Channel 0 locks at one magnitude and channel 1 at another, channel 0
+       ignores an out-of-window pair and misses. One case of one lock and one
+       miss passes the right change, a register shared by the channels and a
+       write on every declared pair alike.
+     - serious
+     - Cases with two channels at different magnitudes, an ignored pair
+       before the miss, two flywheel estimates in a row, a return to lock at
+       a new magnitude, and the E1 sequence. The two wrong versions are
+       planted as faults.
+     - the magnitude part of bench run ``lists`` and the straight-lock part of
+       ``lost``; faults ``shared_register`` and ``every_pair`` of
+       ``signoff/fsync_eco1.toml``
+   * - E3
+     - About 1,434 flops on each of 14 core chains, so 1% is 14 flops. The
+       estimator lies on one or two chains, which would take 36 to 72 new
+       flops each.
+     - serious
+     - The 72 flops are spread over the core chains that pass near the
+       estimator, in groups at hops where each chain's order by clock
+       arrival holds. The specification's ECO section gives the new lengths.
+     - ECO record (chain lengths before and after); ``make check-scan-final``
+       on the ECO's netlist
+   * - E4
+     - A flop hung from a leaf picked by distance alone may sit behind
+       another unit's clock gate and load only when that gate is open.
+     - serious
+     - Each new flop takes the clock that synthesis gives it: the bin and
+       delay registers are not gated, so the flop hangs from a leaf that the
+       core clock mux drives with no gate between. Equivalence with the
+       patched RTL is proved.
+     - sign-off equivalence of ``fsync_eco1``; the leaf test in the database
+       script; ``[frozen]`` clock tree
+   * - E5
+     - The lock compares a configuration only with a locked limits file of
+       its own name, so a configuration ``fsync_eco1`` that included nothing
+       would pass it.
+     - serious
+     - ``signoff/fsync_eco1.limits.toml`` is locked and includes the block's
+       limits, and ``signoff/fsync_eco1.toml`` includes it.
+     - ``signoff run signoff/fsync_eco1.toml --only lock``
+   * - E6
+     - The release pads hold only where it misses, so a new scan hop could
+       end at +1 ps at FF, which passes sign-off but lies 8.8 ps under
+       release 1.1's +9.8 ps.
+     - serious
+     - Every new end is padded to 12 ps at FF on the estimates of its new
+       nets, above the release's margin.
+     - the ECO's sign-off hold at FF in both modes
+   * - E7
+     - The plan did not say whether the new registers are scanned. Left out,
+       they break full scan and leave the new logic untested; stitched in,
+       they must keep the chains' balance and their hop rule.
+     - serious
+     - The new flops are scan flops on six core chains, twelve each; the
+       specification's Test and ECO sections say so.
+     - as E3
+   * - E8
+     - The 72 new sinks change the loads of their leaves and could move the
+       mean arrival that the schedule counts from.
+     - minor
+     - The new flops take their enable through a hold multiplexer, with no
+       new clock gate, at most four on one leaf. The clock and schedule
+       checks run on the ECO's layout.
+     - ``make check-clock`` and ``make check-schedule`` on the ECO's layout
+   * - E9
+     - "Only est_data[17:0] change their next state" leaves out the new
+       registers and does not limit the change to flywheel loads.
+     - minor
+     - The specification says that of release 1.1's registers only
+       est_data[17:0] change, and only in a cycle that loads a flywheel
+       estimate, and that the 72 registers are new.
+     - ``make check-confined`` against release 1.1's final netlist; the
+       bench compares est_data only while est_valid is high, so a change in
+       other cycles is not seen by it (listed in the README)
+   * - E10
+     - The text did not say which of the pair's two magnitudes is kept.
+     - minor
+     - Pilot A's, the value that the pair's own estimate carried in bits
+       17:0.
+     - the ECO parts of bench runs ``lists`` and ``lost`` against the model; a
+       fault that keeps pilot B's magnitude is not planted (open)
+   * - E11
+     - After power-up or a scan shift with no core reset, a channel can be
+       in flywheel with any kept magnitude.
+     - minor
+     - The interface says that estimates are defined from the end of the
+       first core reset after power-up or test mode.
+     - ``make check-reset-x`` on the patched copy
+   * - E12
+     - After a lock, a raised THR_LOCK or a new PILOT_SEL leaves flywheel
+       words with a magnitude that the current threshold would refuse.
+     - minor
+     - The interface says that state 3 alone marks a coasted frame and that
+       the kept values are repeated as the pair gave them.
+     - the straight-lock part of bench run ``lost`` changes PILOT_SEL with
+       ``run`` at 0; a change in flywheel is not run (open)
+   * - E13
+     - The premise that release 1.1 already writes the bin and delay on every
+       estimate of a declared pair was not checked.
+     - minor
+     - Checked by running the ECO's bench on release 1.1's RTL.
+     - ECO record: on release 1.1 every old case fails only in bits 17:0 of
+       flywheel estimates
+   * - E14
+     - CHECK_COUNT written while a channel is in check: "lock when the hits
+       reach CHECK_COUNT" can be read as equal or at least.
+     - minor
+     - To be written from the RTL, which locks when the hits are at least
+       CHECK_COUNT.
+     - open
+   * - E15
+     - A flywheel estimate has no latency bound in the interface.
+     - minor
+     - A bound from the acceptance of the group's last sample.
+     - open
+   * - E16
+     - Step 4 does not say which E it uses after a restart in check.
+     - editorial
+     - Step 4 uses E as step 3 left it.
+     - open
+   * - E17
+     - The core reset row does not say that the hold-off ends.
+     - minor
+     - Add "and no hold-off".
+     - open
+   * - E18
+     - The field table gives bin, frame start and magnitude as pilot A's
+       values with no pointer to the flywheel exception.
+     - editorial
+     - The Estimates section's flywheel paragraph follows the table.
+     - none

@@ -330,9 +330,27 @@ An estimate is a one-cycle strobe of ``est_valid`` with the word below.
      - pilot A's candidate magnitude
 
 A flywheel estimate has state 3, the expected frame start *E* before it
-advances, the bin and delay of the channel's last declared pair in window,
-and magnitude 0. Only declared pairs give estimates of states 0 to 2; the
-search state appears in no estimate, because a pair always leaves search.
+advances, and the bin, delay and magnitude of the channel's last declared
+pair that gave an estimate: the pair that last set *E* to *f* + FRAME_LEN,
+with the values that its own estimate carried (pilot A's bin and magnitude).
+In search that is every declared pair, in check every pair in window or
+not, and in lock and flywheel a pair in window. It includes the pair that
+takes a channel from search straight to lock when CHECK_COUNT <= 1. A pair
+that lock or flywheel ignores changes none of the three. Release 1.1 sent
+magnitude 0 in a flywheel estimate; release 1.2 sends the magnitude (ECO 1
+in the specification).
+
+State 3 alone marks a coasted frame. The kept values are repeated as the
+pair gave them: they are not tested against the current thresholds, and a
+change of PILOT_SEL does not change them. They are not reset either, and
+they are never read before they are written, because a core reset or
+``run`` = 0 puts the channel in search, and it reaches flywheel only from
+lock, which it enters only with a declared pair that writes all three.
+Estimates are therefore defined from the end of the first core reset after
+power-up or after test mode.
+
+Only declared pairs give estimates of states 0 to 2; the search state
+appears in no estimate, because a pair always leaves search.
 
 For a declared pair, while the channel's samples arrive every 16 cycles,
 ``est_valid`` is sampled high at most 400 cycles after the edge that accepted

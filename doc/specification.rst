@@ -711,3 +711,75 @@ Sink                                               Plan SS  Achieved SS    Plan 
 ``u_delay_line.g_bank[3].u_sram.u_macro/clk``      -42      -46.0          -30      -34.7
 peaks registers (1462)                             +20      +7.7 to +24.9  +12      +4.0 to +15.9
 =================================================  =======  =============  =======  =============
+
+ECO 1: the flywheel estimate's magnitude (release 1.2)
+-------------------------------------------------------
+
+What changes. A flywheel estimate carries in bits 17:0 the magnitude of the
+channel's last declared pair that gave an estimate, where release 1.1 sends
+0, so that a tracker downstream can weigh a coasted frame like the frame
+that set it. That pair is the one whose bin and delay the flywheel estimate
+already repeats: the pair that last set *E*, including the step from search
+straight to lock when CHECK_COUNT is 1 or less (the interface's Estimates
+section). The estimate word keeps its width, fields, order and latency, and
+the estimates of declared pairs are unchanged. No clock, reset, port,
+memory or timing exception is added.
+
+Names. The estimator keeps ``last_mag[c]`` (18 bits for each channel *c*,
+72 core_clk registers ``u_estimator.last_mag[c][b]``) beside ``last_bin``
+and ``last_delay``. All three are written under the same condition, an
+estimate of a declared pair (``pair_estimate`` on a valid evaluation), and
+none is reset; the flywheel branch of the estimate word reads
+``last_mag[track_chan]``, the kept magnitude of the evaluated channel, where
+release 1.1 put 18 zeros. Of release 1.1's registers only
+``u_estimator.est_data[17:0]`` change their next state, and only in a cycle
+that loads a flywheel estimate; the 72 registers are new.
+
+Why an ECO. Release 1.1 is signed off; the change is made as a taped-out
+block's owner makes a late change of function: on release 1.1's routed
+database, with the released RTL, scripts, constraints and database left as
+they are. It is made before tape-out, so every layer may change and no
+spare cells are needed.
+
+Where it lives. ``eco/1_flywheel_magnitude/`` holds the patch of the RTL,
+the patch of the reference model, the patches of the testbench and its
+cases, the faults that the bench must catch, and the database script.
+``make eco1`` copies the released sources to ``build/eco1/``, applies the
+patches there, synthesises the copy with the release's settings, and runs
+the script on release 1.1's final database. The released files are never
+patched in place, so ``make`` still rebuilds release 1.1 and its figures.
+``signoff/fsync_eco1.toml`` (name ``fsync_eco1``) signs the ECO off; it
+includes the locked ``signoff/fsync_eco1.limits.toml``, which holds the
+block's limits by including ``signoff/fsync.limits.toml``.
+
+How the database is patched. No tool computes a functional patch, so the
+database script takes the fan-in cones of the 18 changed and the 72 new
+registers from the resynthesised copy (198 gates) and copies them into
+release 1.1's final database. Register names match between the two
+netlists, gate and net names do not, so a cone starts at the released
+registers' outputs and at the ``test_mode`` port. The old D inputs of
+``est_data[17:0]`` are reconnected, and the 22 gates that then drive nothing
+are swept. Each new cell goes to the nearest run of fill or decap cells to
+its target, and only the fill cells under it are removed; every released
+cell keeps its place. A new input first joins the register output itself and
+then moves to the branch of that output's buffer tree nearest its cell. An
+output with under 150 ps of setup slack at SS gets its new loads behind a
+buffer of their own beside its nearest released pin, so its released paths
+keep their load.
+
+Each new flop hangs from an ungated leaf of the core clock, the nearest to
+its logic with room, at most four new sinks on a leaf. The flops of one leaf
+form a group, and each group joins the core chain and hop nearest to it
+where the hop's first flop is clocked no more than 3 ps before the group
+and its second flop no more than 3 ps after it, the rule by which the chains
+were stitched, so no lockup latch is needed. A hop that would run over
+10 um from a register's own output starts at a buffer beside it. Every new
+end is padded for hold to 12 ps at FF and SS on the estimates of its new
+nets. The nets whose pins changed lose their wires and are routed again;
+every other wire stays. The rows are then filled again.
+
+The new loads, the new sinks on their leaves and the coupling of the new
+wires slow a few released paths. A recovery stage on the extracted wires
+gives the slowest cell of each path under 28 ps of setup slack at SS a
+faster flavour of the same footprint, so no wire moves, and keeps a swap
+only where hold through the cell keeps 9 ps.
