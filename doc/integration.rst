@@ -694,3 +694,25 @@ rules that stock blocks break too, whose 91,240 markers are not judged.
 The SRAMs are black boxes taken as their LEF pins in DRC and LVS. The kit has
 no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no device. The kit has no antenna rules, so antenna was not checked.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is ECO 1 on release 1.1's layout: a flywheel estimate carries
+in ``est_data[17:0]`` the magnitude of the channel's last declared pair that
+gave an estimate, where release 1.1 sends 0 (the interface's Estimates
+section). For the chip nothing else changes at the ports:
+
+* The ports, their pins' shapes and layers, their order on each edge, the
+  outline and the supply pins are those of release 1.1; sign-off's frozen
+  comparison with release 1.1's final layout keeps them.
+* The estimate word keeps its width, fields, order and latency, and the
+  estimates of declared pairs are unchanged. A tracker that took magnitude 0
+  as the mark of a coasted frame must use state 3 instead.
+* The clocks, resets, modes, constraints and port budgets are release 1.1's.
+  The views of release 1.2 are written from the patched layout by the same
+  scripts, into ``build/handoff/1.2`` (``make handoff``); release 1.1's stay
+  buildable into ``build/handoff/1.1`` (``make handoff-1.1``).
+* Scan chains 2, 3, 4, 6, 7 and 9 each take twelve of the 72 new flops and
+  grow from 1,433 to 1,445 flops; they still invert. The longest chain is now
+  1,445 flops, against 1,434, so a shift takes eleven cycles more.
