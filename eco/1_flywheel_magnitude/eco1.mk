@@ -79,11 +79,28 @@ $(ECO1_PATCHED): $(ECO1_CONES) $(RELEASE_FLOW)/final/$(TOP).odb $(RELEASE_FLOW)/
 	@mkdir -p $(@D)
 	$(ECO1_ENV) $(PNR_RUN) $(ECO1_SRC)/patch.tcl 2>&1 | tee $(ECO1_FLOW)/patch/patch.log
 
-# Extract the patched layout and recover setup
-ECO1_SPEF    := $(ECO1_FLOW)/eco/patch.spef
-$(ECO1_SPEF): $(ECO1_PATCHED) $(call eco1_stamps,$(ROOT)/flow/extract.tcl $(FLOW_COMMON))
+# Prove the patched netlist equal to the patched RTL
+# The check runs on the placed patch, before any wire is drawn, with the
+# stages of the copy's synthesis as its guide.
+ECO1_EQUIV   := $(ECO1_FLOW)/patch/equivalence.ok
+$(ECO1_EQUIV): SYNTH_DIR := $(ECO1_SYNTH_DIR)
+$(ECO1_EQUIV): RTL_FILES := $(addprefix build/eco1/,$(RTL_FILES))
+$(ECO1_EQUIV): $(ECO1_PATCHED)
+	rm -f $@
+	$(EQUIV_RUN) $(ECO1_FLOW)/patch/$(TOP).v $(ECO1_FLOW)/equiv 2>&1 | tee $(ECO1_FLOW)/patch/equivalence.log
+	touch $@
+
+# Route the touched nets
+ECO1_ROUTED  := $(ECO1_FLOW)/reroute/$(TOP).odb
+$(ECO1_ROUTED): $(ECO1_EQUIV) $(call eco1_stamps,$(ECO1_SRC)/route.tcl $(FLOW_COMMON))
 	@mkdir -p $(@D)
-	FLOW_BUILD=$(ECO1_FLOW) EXTRACT_FROM=patch $(PNR_RUN) $(ROOT)/flow/extract.tcl 2>&1 | tee $(ECO1_FLOW)/eco/extract.log
+	FLOW_BUILD=$(ECO1_FLOW) $(PNR_RUN) $(ECO1_SRC)/route.tcl 2>&1 | tee $(ECO1_FLOW)/reroute/reroute.log
+
+# Extract the routed patch and recover setup
+ECO1_SPEF    := $(ECO1_FLOW)/eco/reroute.spef
+$(ECO1_SPEF): $(ECO1_ROUTED) $(call eco1_stamps,$(ROOT)/flow/extract.tcl $(FLOW_COMMON))
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(ECO1_FLOW) EXTRACT_FROM=reroute $(PNR_RUN) $(ROOT)/flow/extract.tcl 2>&1 | tee $(ECO1_FLOW)/eco/extract.log
 ECO1_RECOVERED := $(ECO1_FLOW)/recover/$(TOP).odb
 $(ECO1_RECOVERED): $(ECO1_SPEF) $(call eco1_stamps,$(ECO1_SRC)/recover.tcl $(FLOW_COMMON))
 	@mkdir -p $(@D)

@@ -47,10 +47,6 @@ proc pin_setup_slack {iterm} {
     expr {$slack eq "INF" ? 1e9 : $slack}
 }
 
-# Start the incremental global route
-# Every net whose pins change from here on is routed again at its end.
-global_route -start_incremental
-
 # Read the cones of the resynthesised netlist
 source $::env(ECO_CONES)
 flow::note "[llength $eco_registers] registers to patch, [llength $eco_cells] gates in their cones, [llength $eco_boundary] nets at the boundary"
@@ -819,33 +815,14 @@ foreach iterm $ends {
     puts $line
 }
 
-if {[info exists ::env(ECO_TRIAL)]} { exit }
-
-# ---- route the touched nets ----
-# Each net whose pins changed loses its wires and is routed again; every
-# other wire stays as the release drew it.
-set rerouted 0
+# Write what the patch changed
+# The route stage reads the touched nets; the equivalence check runs on the
+# placed netlist before any wire is drawn.
+set fh [open $dir/touched.txt w]
 dict for {name net} $touched {
-    if {[catch {$net getName}]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+    if {![catch {$net getName}]} { puts $fh $name }
 }
-flow::note "$rerouted nets to route"
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
-detailed_route -output_drc $dir/drc.rpt -verbose 1
-
-# ---- fill again ----
-set fill_masters {}
-foreach vt $cfg::vts {
-    foreach size {10 6 4 2 1} { lappend fill_masters DECAPx${size}_ASAP7_75t_$vt }
-    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement -prefix ECO1_FILL_ $fill_masters
-global_connect
-if {[catch {check_placement -verbose} message]} { flow::fail "placement is not legal after fill: $message" }
-
-# Write what the patch removed
+close $fh
 set fh [open $dir/removed.txt w]
 foreach item $swept { puts $fh "swept [lindex $item 0]" }
 foreach name $removed_fill { puts $fh "fill $name" }
@@ -853,5 +830,5 @@ close $fh
 set fh [open $dir/added.txt w]
 foreach inst $added { puts $fh "[$inst getName] [[$inst getMaster] getName]" }
 close $fh
-flow::note "[llength $added] cells added, [llength $swept] gates swept, [llength $removed_fill] fill cells removed"
+flow::note "[llength $added] cells added, [llength $swept] gates swept, [llength $removed_fill] fill cells removed, [dict size $touched] nets touched"
 flow::save patch

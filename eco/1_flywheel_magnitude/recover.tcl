@@ -7,12 +7,12 @@
 source [file join $::env(FLOW_ROOT) flow setup.tcl]
 flow::begin recover
 set ::clock_tree_built 1
-flow::load_stage patch
+flow::load_stage reroute
 set_propagated_clock [all_clocks]
 set dir [flow::stage_dir recover]
 set db [ord::get_db]
 set block [ord::get_db_block]
-foreach corner [dict keys $::cfg::corners] { read_spef -corner $corner [file join [flow::stage_dir eco] patch.spef] }
+foreach corner [dict keys $::cfg::corners] { read_spef -corner $corner [file join [flow::stage_dir eco] reroute.spef] }
 
 proc worst {corner side} {
     with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]
