@@ -381,3 +381,43 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS, 29 checks
      - 15,366 (91,064 cells)
      - r13_power_take_back.rst
+   * - 37
+     - 087260a (the ECO's bench on release 1.1's RTL)
+     - bench in the simulator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r14_eco1.rst
+   * - 38
+     - working copy before 087260a (new flops at the chain hops)
+     - ECO patched, routed and extracted
+     - +20.3 (flow's timer, extracted)
+     - 0
+     - +11.4 at FF (flow's timer)
+     - 0
+     - 0 router markers
+     - n/a
+     - r14_eco1.rst
+   * - 39
+     - working copy before 087260a (local leaves, group hops, recovery)
+     - ECO sign-off, stopped after the bench checks
+     - +25.6 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - design failed: 14 bench runs, at most 12
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst
+   * - 40
+     - 087260a (the build of run 39, cases folded into twelve runs)
+     - ECO sign-off (``signoff run signoff/fsync_eco1.toml``)
+     - +25.6 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; 31 passed, record failed (no row yet)
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst

@@ -1,0 +1,157 @@
+Release 1.2: ECO 1 on release 1.1's database
+=============================================
+
+ECO 1 makes a flywheel estimate carry the magnitude of the channel's last
+declared pair that gave an estimate, where release 1.1 sends 0
+(``doc/specification.rst``, ECO 1). Release 1.1's RTL, scripts, constraints
+and database stay as they are. ``make eco1`` patches a copy of the sources
+in ``build/eco1/``, synthesises it with the release's script, and runs the
+database script of ``eco/1_flywheel_magnitude/`` on release 1.1's final
+database. Runs 37 to 40 were made in one build folder, each stage run
+again from the one that changed.
+
+Bench on release 1.1 (run 37)
+-----------------------------
+
+The ECO's two scenarios follow two released cases in their runs, so the
+bench keeps its twelve runs, the most that the sign-off command allows: the
+magnitude scenario (design review E2) runs after ``lists``, and the
+straight-lock scenario (E1) after ``lost``. Each part starts at its case's
+old end, stops the core, writes the registers it needs and plays its
+scenario; the released part of each case is generated exactly as before,
+and ``make_cases_patch.sh`` checks that every released case's lines stay a
+prefix of the new ones and differ at most in the magnitude bits of a
+flywheel estimate. The first attempt had the two scenarios as runs of their
+own, and run 39's sign-off failed it with ``fail bench/runs: 14 runs (at
+most 12)``.
+
+The ECO's bench was run in Verilator on release 1.1's unpatched RTL. The
+two cases that carry the scenarios fail after their parts start, and the
+released cases whose flywheel estimates now carry a magnitude fail too;
+every error is a flywheel estimate with magnitude 0. The other seven
+cases, and the released ``lists`` and ``lost``, pass on it.
+
+=========  ====================  =================================================
+Case       Release 1.1's RTL     Cause
+=========  ====================  =================================================
+lists      BENCH FAIL, 8 errors  the magnitude part: flywheel estimates with 0
+lost       BENCH FAIL, 4 errors  the straight-lock part: flywheel estimates with 0
+workload   BENCH FAIL, 3 errors  flywheel estimates with 0
+adjacent   BENCH FAIL, 4 errors  flywheel estimates with 0
+drift      BENCH FAIL, 8 errors  flywheel estimates with 0
+long_run   BENCH FAIL, 4 errors  flywheel estimates with 0
+=========  ====================  =================================================
+
+The wrong versions of design review E1 and E2 fail it as well: one register
+shared by the channels fails ``lists`` with 7 errors and ``lost`` with 2,
+a write on every declared pair fails ``lists`` with 3 (channel 0's ignored
+out-of-window pair and channel 2's pair ignored in flywheel), and a register
+written only for pairs in window fails ``lost`` with 4 (magnitude 9,341
+where 5,278 is expected). The first two are the faults of
+``signoff/fsync_eco1.toml``. On the patched RTL every run passes, in
+23 s together, and the long run in 29 s.
+
+The flops at the hops (run 38)
+------------------------------
+
+The first database script put each new flop between two flops of a core
+chain on one ungated leaf, at most four to a hop, and let the reach of the
+hops grow until the chains had room. Only five core chains pass within
+60 um of the estimator, so many flops landed 40 to 60 um from their logic,
+in the stamp store and the core configuration. Their data wires ran back to
+the estimator through dense logic, and their coupling and the new loads
+took the worst setup slack at SS from +30.0 ps to +20.3 ps in the flow's
+timer on the extracted wires, 9.7 ps off, outside the window of 5 ps::
+
+    func ss setup 20.26     (release 1.1: 30.01)
+    u_stamp_store.stamp_value[142]$_DFFE_PP_/D  ...  20.26 (MET)
+    4  9.92  59.78 1104.63 v _127051_/Y (INVx1_ASAP7_75t_R)   (release: 8.54 fF, 52.75 ps)
+
+Local leaves and group hops (run 39)
+------------------------------------
+
+The flops now sit between their logic and the nearest ungated leaf of the
+core clock with room, four to a leaf, so their data wires stay short. The
+flops of one leaf join one core chain at the hop nearest them whose first
+flop is clocked at most 3 ps before the leaf and whose second at most 3 ps
+after it, the stitch's own rule, so no lockup latch is needed. A hop that
+would run over 10 um from a register's output starts at a buffer beside it,
+so the long scan wires load no functional output. New loads on a register
+output with under 150 ps of setup slack stand behind a buffer beside its
+nearest released pin. That left four released paths up to 13 ps slower,
+through the state registers' new tap loads, the leaves' new sinks and
+coupling, and the recovery stage gave four registers on them their LVT
+twins, with no wire moved::
+
+    flow: before recovery: worst setup 21.51 ps at ss, worst hold 9.48 ps at ff
+    flow: round 1: worst setup 21.51 ps, 2 cells to a faster flavour
+    flow: after recovery: worst setup 28.05 ps at ss
+    flow: 4 cells took a faster flavour, 0 were refused
+
+The patch stage added 318 cells (72 flops, 198 cone gates, 21 tap buffers,
+25 scan buffers and 2 hold pads), swept 22 gates and removed 425 fill and
+decap cells; 472 nets were routed again, with no violation left after six
+iterations of the router.
+
+Sign-off of the ECO (runs 39 and 40)
+------------------------------------
+
+Run 39 was the sign-off command on that build. It passed every check that
+it reached but ``design``, which failed the two new runs (``fail
+bench/runs: 14 runs (at most 12)``), and it was stopped once the cases had
+been folded into twelve runs, since its later bench checks no longer read
+the cases it started with. Run 40 repeated it on the same layout with the
+folded cases: 31 checks passed, and only ``record`` failed, because
+``runs/signoff.csv`` had no row for ``fsync_eco1`` yet::
+
+    PASS  frozen       7 of 7 items passed, 747 s
+    PASS  slack        36 of 36 items passed, 1100 s
+    PASS  drc          3 of 3 items passed, 3700 s
+    PASS  mutants      2 of 2 items passed, 3791 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 202 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fsync_eco1: run once with --record, and commit it
+
+==============================================  ====================  ====================
+Figure (sign-off)                               Release 1.1 (run 33)  ECO 1 (run 40)
+==============================================  ====================  ====================
+Worst setup, functional mode, SS                +25.7 ps              +25.6 ps
+Worst setup, scan mode, SS                      +1,097 ps             +1,095 ps
+Worst hold, both modes, FF                      +9.8 ps               +9.8 ps
+Placed cells                                    91,064                91,360
+Cell area                                       15,366 um2            15,419 um2
+Cells moved, added, removed, resized            n/a                   0, 318, 22, 4
+Nets routed again                               n/a                   570
+Standard-cell power at TT (estimate)            50.05 mW              50.19 mW (+0.28%)
+Power in all at TT (estimate)                   150.33 mW             150.47 mW
+Clock skew (sign-off)                           42.8 ps (run 35)      43.0 ps
+Router markers, DRC beyond the stock rules      0, 0                  0, 0
+Lines, branches covered                         100%, 99.5%           100%, 99.5%
+Mutants killed, in control                      100%, 95%             100%, 95%
+==============================================  ====================  ====================
+
+The flow's own timer on the same extracted wires (``make eco1-timing``):
+
+===========================  =============  ==========
+Flow's timer                 Release 1.1    ECO 1
+===========================  =============  ==========
+func setup at SS             +30.01 ps      +28.05 ps
+func hold at FF              +11.36 ps      +9.48 ps
+shift setup at SS            +1,056.36 ps   +1,056.17 ps
+shift hold at FF             +5.64 ps       +5.70 ps
+===========================  =============  ==========
+
+Scan chains before and after, from the chain lists of the two layouts:
+
+==========================  ======  ======
+Chain                       1.1     1.2
+==========================  ======  ======
+0, 10, 11 (core)            1,434   1,434
+1, 12 to 15 (core)          1,433   1,433
+2, 3, 4, 6, 7, 9 (core)     1,433   1,445
+5 (ring)                    1,018   1,018
+8 (time)                    71      71
+==========================  ======  ======
+
+The longest core chain grows from 1,434 to 1,445 flops, 0.77%.

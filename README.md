@@ -11,6 +11,13 @@ holds 17 SRAMs and 91,064 placed cells, is configured over a daisy-chained
 register ring and stamps its estimates with station time. The receiver chip
 places two instances for eight channels (`doc/integration.rst`).
 
+Release 1.2 is ECO 1, made on release 1.1's routed database: a flywheel
+estimate carries the magnitude of the channel's last declared pair that gave
+an estimate, where release 1.1 sends 0 (`doc/specification.rst`, ECO 1).
+Its sources are patches and a database script in
+`eco/1_flywheel_magnitude/`; release 1.1's RTL, scripts and database stay
+as they are, and the patched layout has 91,360 cells.
+
 ![Final layout, every cell in the colour of its unit](doc/figures/layout.png)
 
 The picture is the final layout of run 33 (`make picture`). Each cell is
@@ -77,36 +84,58 @@ release 1.0 (`runs/r12_release_1_1.rst`):
 | Standard-cell power at TT on the workload at least 5% below run 17's | 52.76 mW | 50.05 mW, 5.15% below (`make power-groups`) | met |
 | Every target of the specification, the die-area goal, the schedule, insertion and skew | met | met | met |
 
+Release 1.2 is ECO 1 on release 1.1's database, with targets of its own
+against release 1.1 (`runs/r14_eco1.rst`). Run 40 is the sign-off command
+on the ECO built in a working build folder at commit 087260a's sources;
+run 41 is `make signoff` from a clean checkout (see Status).
+
+| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 40) | State |
+|---|---|---|---|
+| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync_eco1`: 31 passed, `record` failed for want of a recorded row; release runs not yet made | open (run 41) |
+| No released cell moved, at most 2,000 nets rerouted | n/a | 0 moved, 570 rerouted (318 cells added, 22 swept, 4 resized) | met |
+| The change confined to the magnitude bits and the new registers | n/a | `make check-confined`: PASS, only `est_data[0..17]` differ; the bad copy fails and is named | met |
+| Worst setup at SS within 5 ps, both modes | +25.7 ps func, +1,097 ps shift | +25.6 ps func, +1,095 ps shift | met |
+| Worst hold at FF within 5 ps, both modes | +9.8 ps, both modes | +9.8 ps, both modes | met |
+| New registers scanned, longest core chain at most 1% longer | 1,434 flops | 72 flops on chains 2, 3, 4, 6, 7 and 9, 12 each; longest 1,445 (+0.77%) | met; `make check-scan-final` on the ECO in run 41 |
+| Standard-cell power at TT on the workload at most 1% above release 1.1 | 50.05 mW | 50.19 mW, +0.28% (estimate) | met |
+| Insertion, skew, schedule, hold buffers, SLVT | met | sign-off clock skew 43.0 ps (42.8 ps in run 35); the own checks follow in run 41 | open (run 41) |
+| Throughput, latency, coverage and mutants on the patched copy | 275.03 MS/s, 203 cycles, 100%/99.5%, 30 of 30 | 275.03 MS/s, 203 cycles, 100% of lines and 99.5% of branches, mutants 100% (control 95%) | met |
+
 ## Status
 
-All figures in this README come from commit e85b77e: run 33, `make
-signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of that
-commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
-2372539. The commits after e85b77e, up to this one, add the recorded
-figures, the records of runs 33 to 36 and documents; none of them changes
-a flow stage. The block is
-signed off: run 33 ended with `SIGNOFF PASS fsync: 28 passed` in both
-modes at SS, TT and FF, with the outline's die-area goal in, and every own
-check passed and rejected its bad input. Run 35 repeated it from a clean
-checkout of commit b768fe6 on another host and gave the same figures to
-the last digit, and the release run on that build (run 36) passed with 29
-checks.
+Release 1.1's figures in this README come from commit e85b77e: run 33,
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
+that commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
+2372539. Release 1.1 is signed off and released (see Release): run 33 ended
+with `SIGNOFF PASS fsync: 28 passed`, run 35 repeated it from a clean
+checkout of b768fe6 with the same figures, and the release runs 34 and 36
+passed with 29 checks. Its RTL, scripts, constraints and layout are not
+changed by release 1.2, and `make signoff` rebuilds it first.
 
-Release 1.1 is released (see Release). Against release 1.0 it has about a
-fifth of the hold buffers, the sample inputs' setup margin back above
-250 ps and 5.15% less standard-cell power at TT, on the same RTL, outline
-and skew schedule. Setup margin pays for the power: the eco stage spends
-setup slack over 30 ps on slower cell flavours, so the worst functional
-setup at SS is +25.7 ps in sign-off, against +67.7 ps in release 1.0.
+Release 1.2 is ECO 1 on that layout, and it is not released yet. Its
+figures come from run 40, the sign-off command on the ECO built from the
+sources of commit 087260a in a working build folder (`runs/r14_eco1.rst`):
+31 checks passed, and `record` failed only because `runs/signoff.csv` had
+no row for `fsync_eco1`. Commit 7e42524 then split the ECO's routing into a
+stage of its own, so that the equivalence check runs before any wire is
+drawn, and run 41, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of 7e42524, builds and signs off both configurations. The release
+runs (`--release`) of both configurations are still to be made.
 
-The RTL is frozen at commit 2372539, and with it the outline: core
+Against release 1.1, release 1.2 moves no released cell, routes 570 nets
+again, keeps the worst setup and hold within 0.1 ps, grows six core scan
+chains by twelve flops, and draws 0.28% more standard-cell power at TT
+(estimate).
+
+The RTL of release 1.1 is frozen at commit 2372539, and with it the outline: core
 303.264 x 189.540 um, die 307.584 x 193.860 um, 59,628 um2
 (`doc/specification.rst`, Floorplan), which the locked limits hold as a goal.
 
 ### Closed
 
-Every target in the tables above is met, and so are the four targets of
-release 1.1. The work that is done:
+Every target of release 1.1 in the tables above is met, and so are the four
+targets of release 1.1 against release 1.0. Of release 1.2's targets, those
+marked met in its table are met by run 40. The work that is done:
 
 - The specification, the interface description, the design review and the
   integration notes (`doc/`).
@@ -123,7 +152,15 @@ release 1.1. The work that is done:
   misses, routing, fill, the eco stage on the extracted wires with its
   schedule trim, slower cell flavours where setup has room (clock cells
   left out) and faster flavours for the sample inputs' surplus hold
-  padding, the GDS merge and the hand-off views (`make handoff`).
+  padding, the GDS merge and the hand-off views (`make handoff-1.1`).
+- ECO 1 (`make eco1`): the change in the interface and the specification
+  and its review, the patches of the RTL, model, bench and cases, the two
+  wrong versions as faults, and the database script that copies the new
+  cones into release 1.1's final database, places the new cells in the fill,
+  stitches the new flops into six core chains, proves the placed patch equal
+  to the patched RTL, routes the touched nets and recovers setup by cell
+  flavours alone; its own sign-off configuration with the frozen
+  comparison, and the confinement check (`make check-confined`).
 - The whole sign-off run and the project's own checks, each seen to fail on
   a bad input, and the reports of power by group, port margins, hold
   correlation and scan hops.
@@ -132,6 +169,14 @@ release 1.1. The work that is done:
 
 Nothing stands in `signoff/pending`. What is still open or unchecked:
 
+- Release 1.2: run 41 (`make signoff` from a clean checkout for both
+  configurations, with every own check) and the release runs of both
+  configurations.
+- The bench compares the estimate word only while `est_valid` is high, so a
+  change of `est_data` in other cycles is seen only by the confinement
+  check (design review E9). No fault keeps pilot B's magnitude (E10), and
+  no case changes PILOT_SEL or a threshold while a channel is in flywheel
+  (E12). The review's rows E14 to E17 on release 1.1's own text are open.
 - The DRC deck ran on 124 of the die's 620 windows, as the sign-off
   command draws them; the other windows were not checked.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
@@ -168,18 +213,26 @@ another host).
   after 40135b1 change documents only. Runs 35 and 36 repeated both steps
   from a clean checkout of b768fe6, with the same figures and `SIGNOFF
   PASS fsync: 29 passed` in the release run.
+- 1.2: not released yet. It is ECO 1 on the layout of release 1.1, built by
+  `make eco1` and signed off by `make signoff`, which rebuilds release 1.1
+  first. Release 1.1 can still be rebuilt at any later commit: `make
+  handoff-1.1` collects its views in `build/handoff/1.1`, and `make
+  signoff` signs it off as `fsync` before the ECO.
 
 ## Building the views
 
 | Command | What it builds or checks |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan check, the equivalence check of the placed netlist, the scan shift and reset checks, and the early sign-off |
+| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the same three first checks on the ECO's patched copy, the flow through global placement with its checks, the floorplan check, the equivalence check of the placed netlist, the scan shift and reset checks, and the early sign-off |
 | `make synth`, `make place`, `make cts`, `make route` | synthesis, and the flow through global placement, the clock tree and routing (`build/flow/`) |
 | `make eco`, `make final` | the schedule trim and the hold and slew mends on the extracted wires, then the final database, netlist, SPEF and the constraints of both modes as the timer holds them |
 | `make gds` | the merged GDS (`build/flow/final/fsync.gds`) |
 | `make views` | the LEF abstract and one Liberty view for each of SS, TT and FF, each from a session of its own (`build/flow/views/`) |
-| `make handoff` | all of the above and the skew schedule with each scheduled sink's planned and achieved arrival, collected in `build/handoff`; it stops on a missing view |
-| `make signoff` | the layout from a clean checkout to GDS, the sign-off command on it, then every own check and its run on a bad input, and the reports below (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff-1.1` | all of the above and the skew schedule with each scheduled sink's planned and achieved arrival, collected in `build/handoff/1.1`; it stops on a missing view |
+| `make eco1`, `make handoff` | ECO 1 on release 1.1's final database (`build/eco1/`), and release 1.2's views collected in `build/handoff/1.2` |
+| `make test-eco1` | the patches applied to a copy, and the sign-off command's lock, design and bench checks on it (part of `make test`) |
+| `make check-confined`, `make eco1-timing` | the ECO's netlist against release 1.1's, register by register, and its bad input; both layouts in the flow's timer |
+| `make signoff` | release 1.1's layout from a clean checkout to GDS, the sign-off command on it, then every own check and its run on a bad input, and the reports below; then ECO 1 and the same for `fsync_eco1`, with the confinement check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make check-clock`, `make check-schedule`, `make check-cells` | insertion and skew, the skew schedule, hold buffers by path class and the SLVT share, on the final DEF and SPEF |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make check-scan`, `make check-scan-final` | shift through all 16 scan chains of the placed or the final netlist in the simulator |
