@@ -631,7 +631,9 @@ Test
 
 Full scan uses 16 chains. No chain crosses a clock domain: the ring and
 time domains have one chain each, and the core's 14 chains are balanced
-within one flip-flop. No chain ends on a synchroniser's first stage. Every
+within one flip-flop in release 1.1. In release 1.2, chains 2, 3, 4, 6, 7
+and 9 each carry twelve of ECO 1's new flops, so the core chains are 1,433
+to 1,445 flops long and the longest is 0.77% longer than release 1.1's. No chain ends on a synchroniser's first stage. Every
 clock gate is an ICG behind ``clock_gate`` with its test enable on
 ``scan_en``. In shift mode every domain runs on ``scan_clk`` through its
 ``clock_mux``.

@@ -392,6 +392,9 @@ foreach k [lsort -integer [dict keys $ins]] {
 }
 set missing [expr {[llength $scan_flops] - [dict size $seen]}]
 if {$missing} { lappend bad "$missing scan flops are in no chain" }
+# The chains of a domain lie within one flop of each other, or within the
+# spread that an ECO states for its layout (CHAIN_SPREAD).
+set spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 set summary {}
 foreach {clock count} $cfg::chains {
     set lengths [expr {[dict exists $chains $clock] ? [dict get $chains $clock] : {}}]
@@ -399,7 +402,7 @@ foreach {clock count} $cfg::chains {
     if {[llength $lengths]} {
         set lo [tcl::mathfunc::min {*}$lengths]
         set hi [tcl::mathfunc::max {*}$lengths]
-        if {$hi - $lo > 1} { lappend bad "$clock chains are $lo to $hi flops long, not balanced within one" }
+        if {$hi - $lo > $spread} { lappend bad "$clock chains are $lo to $hi flops long, not balanced within $spread" }
         lappend summary "$clock [llength $lengths] x $lo..$hi"
     }
 }

@@ -145,11 +145,15 @@ eco1-signoff: eco1
 	 if [ $$status -ne 0 ]; then echo "eco1-signoff: ECO 1 is not signed off, see the lines above"; fi; \
 	 exit $$status
 
+# Six core chains take twelve new flops each, as the design review's E3
+# plans, so the floorplan check holds the ECO's chains within twelve flops
+# of each other, not one.
+ECO1_CHAIN_SPREAD := 12
 eco1-own-checks: eco1
 	@status=0; \
 	 $(ECO1_MAKE) -k $(ECO1_OWN) || status=1; \
 	 $(MAKE) --no-print-directory BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" check-reset-x || status=1; \
-	 PLACED_DEF=$(ECO1_FLOW)/final/$(TOP).def $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl \
+	 PLACED_DEF=$(ECO1_FLOW)/final/$(TOP).def CHAIN_SPREAD=$(ECO1_CHAIN_SPREAD) $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl \
 	   2>&1 | tee $(ECO1_FLOW)/final/check_floorplan.log || status=1; \
 	 $(MAKE) --no-print-directory check-confined check-confined-broken || status=1; \
 	 if [ $$status -ne 0 ]; then echo "eco1 own checks: FAIL"; exit 1; fi; \
