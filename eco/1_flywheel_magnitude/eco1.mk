@@ -83,11 +83,10 @@ $(ECO1_PATCHED): $(ECO1_CONES) $(RELEASE_FLOW)/final/$(TOP).odb $(RELEASE_FLOW)/
 # The check runs on the placed patch, before any wire is drawn, with the
 # stages of the copy's synthesis as its guide.
 ECO1_EQUIV   := $(ECO1_FLOW)/patch/equivalence.ok
-$(ECO1_EQUIV): SYNTH_DIR := $(ECO1_SYNTH_DIR)
-$(ECO1_EQUIV): RTL_FILES := $(addprefix build/eco1/,$(RTL_FILES))
 $(ECO1_EQUIV): $(ECO1_PATCHED)
 	rm -f $@
-	$(EQUIV_RUN) $(ECO1_FLOW)/patch/$(TOP).v $(ECO1_FLOW)/equiv 2>&1 | tee $(ECO1_FLOW)/patch/equivalence.log
+	RTL_FILES="$(addprefix build/eco1/,$(RTL_FILES))" $(subst $(SYNTH_DIR)/,$(ECO1_SYNTH_DIR)/,$(EQUIV_RUN)) \
+	  $(ECO1_FLOW)/patch/$(TOP).v $(ECO1_FLOW)/equiv 2>&1 | tee $(ECO1_FLOW)/patch/equivalence.log
 	touch $@
 
 # Route the touched nets
