@@ -5,7 +5,8 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause and
 the fix of each run that decided something. ``signoff.csv`` holds the main
-figures of run 33; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
+figures of run 33 for ``fsync`` (held by run 41) and of run 42 for
+``fsync_eco1``; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
 later sign-off runs are held within 2% of it.
 
 .. list-table::
@@ -419,5 +420,25 @@ later sign-off runs are held within 2% of it.
      - +9.8 (sign-off, extracted)
      - 0
      - 0; DRC and LVS pass; 31 passed, record failed (no row yet)
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst
+   * - 41
+     - f4b2bee
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean checkout: release 1.1
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS fsync, 28 checks; the ECO part stopped in synthesis (make rule)
+     - 15,366 (91,064 cells)
+     - r14_eco1.rst
+   * - 42
+     - 4381fb4 (on run 41's build)
+     - ``make eco1-signoff SIGNOFF_FLAGS=--record``: ECO 1
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS fsync_eco1, 31 checks
      - 15,419 (91,360 cells)
      - r14_eco1.rst

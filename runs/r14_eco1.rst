@@ -155,3 +155,66 @@ Chain                       1.1     1.2
 ==========================  ======  ======
 
 The longest core chain grows from 1,434 to 1,445 flops, 0.77%.
+
+Routing in a stage of its own, and the clean checkout (runs 41 and 42)
+----------------------------------------------------------------------
+
+Commit 7e42524 split the patch stage: it now ends on the placed patch, the
+equivalence check proves that netlist equal to the patched RTL before any
+wire is drawn, and a route stage marks the touched nets for the incremental
+route by joining one pin of each again, routes them and fills the rows. The
+route drew the same 472 nets, and the recovery then gave five cells a
+faster flavour (28.84 ps in the flow's timer)::
+
+    equivalence: PASS, build/eco1/flow/patch/fsync.v equals the RTL
+    flow: 472 nets to route
+    flow: after recovery: worst setup 28.84 ps at ss
+    flow: 5 cells took a faster flavour, 0 were refused
+
+The ECO's own checks on that layout found one more fault: the floorplan
+check holds the core chains within one flop of each other, and the ECO's
+chains span 1,433 to 1,445 flops by design (design review E3). The check
+now takes the spread as a setting, one flop unless set, and the ECO's own
+checks give it twelve (commit f4b2bee).
+
+Run 41, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean
+checkout of f4b2bee, rebuilt release 1.1 and ended with ``SIGNOFF PASS
+fsync: 28 passed``, every own check passing and ``runs/signoff.csv``
+unchanged. It then stopped in the copy's synthesis: the equivalence rule
+gave its RTL list as a target-specific variable, which reached its
+prerequisites too, so the synthesis read every file under a doubled
+prefix::
+
+    ERROR: [SV-001] cannot read /work/rel15/build/eco1/build/eco1/rtl/clock_gate.sv
+
+Commit 4381fb4 passes the list in the check's own command. Run 42, ``make
+eco1-signoff SIGNOFF_FLAGS=--record THREADS=8`` at 4381fb4 on run 41's
+build, built the ECO and signed it off::
+
+    SIGNOFF PASS fsync_eco1: 31 passed; not applicable: antenna, levels, record
+    check-scan-final: PASS
+    PASS  ss  18675 registers, mean 317.0 ps, insertion 299.2 to 335.4 ps (limit 350), skew 36.3 ps (limit 80)
+    PASS  hold  1992 hold buffers, 161.1 of 15419.0 um2 standard-cell area, 1.04% (limit under 10%)
+    PASS  slvt  5395 of 91360 cells, 5.91% (limit 32%)
+    check_floorplan: all checks passed on build/eco1/flow/final/fsync.def
+    check-confined-broken: PASS, the check rejects the copy and names g_row[0].u_accum.busy[0]
+    eco1 own checks: 7 release checks, the reset check on the patched RTL, the floorplan check and the confinement check passed
+    standard cells           91360    29.806    20.293    0.091   50.190
+
+=======================================  ====================  ====================
+Figure                                   Release 1.1 (run 41)  ECO 1 (run 42)
+=======================================  ====================  ====================
+Worst setup, functional mode, SS         +25.7 ps              +25.7 ps
+Worst setup, scan mode, SS               +1,097 ps             +1,095 ps
+Worst hold, both modes, FF               +9.8 ps               +9.8 ps
+Cells moved, rerouted nets               n/a                   0, 572
+Insertion at SS, skew SS/FF              299.0 to 332.5 ps,    299.2 to 335.4 ps,
+                                         33.5/22.7 ps (run 33) 36.3/24.8 ps
+Worst scheduled sink                     12.3 ps (run 33)      12.5 ps
+Hold buffers, SLVT share                 1.05%, 5.90%          1.04%, 5.91%
+Standard-cell power at TT (estimate)     50.05 mW              50.19 mW (+0.28%)
+=======================================  ====================  ====================
+
+Not run yet: the release runs (``--release``) of both configurations on
+this build. The figures that rest on the SRAMs' typical-only views (timing
+through them, power and IR drop) are estimates.

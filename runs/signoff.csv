@@ -14,3 +14,18 @@ fsync,setup_slack_ns,0.025702
 fsync,synth_cells,83041
 fsync,timed_endpoints,112422
 fsync,wire_length_um,891658
+fsync_eco1,bench_est_latency_cycles,203
+fsync_eco1,bench_sample_rate_msps,275.03
+fsync_eco1,cell_area_um2,15419
+fsync_eco1,core_area_um2,57480.7
+fsync_eco1,die_area_um2,59628.2
+fsync_eco1,excepted_endpoints,1703
+fsync_eco1,exceptions,21
+fsync_eco1,hold_slack_ns,0.00981
+fsync_eco1,max_delays_ns,25.727
+fsync_eco1,period_ns,0.909
+fsync_eco1,power_mw,150.473
+fsync_eco1,setup_slack_ns,0.025663
+fsync_eco1,synth_cells,83269
+fsync_eco1,timed_endpoints,112782
+fsync_eco1,wire_length_um,896410

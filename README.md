@@ -85,20 +85,23 @@ release 1.0 (`runs/r12_release_1_1.rst`):
 | Every target of the specification, the die-area goal, the schedule, insertion and skew | met | met | met |
 
 Release 1.2 is ECO 1 on release 1.1's database, with targets of its own
-against release 1.1 (`runs/r14_eco1.rst`). Run 40 is the sign-off command
-on the ECO built in a working build folder at commit 087260a's sources;
-run 41 is `make signoff` from a clean checkout (see Status).
+against release 1.1 (`runs/r14_eco1.rst`). Run 41 is `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit f4b2bee, which
+signed off release 1.1 again; its ECO part stopped on a fault of the ECO's
+make rules, and run 42 is `make eco1-signoff SIGNOFF_FLAGS=--record` on
+that build at commit 4381fb4, which fixes only that rule.
 
-| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 40) | State |
+| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 42) | State |
 |---|---|---|---|
-| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync_eco1`: 31 passed, `record` failed for want of a recorded row; release runs not yet made | open (run 41) |
-| No released cell moved, at most 2,000 nets rerouted | n/a | 0 moved, 570 rerouted (318 cells added, 22 swept, 4 resized) | met |
+| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync`: 28 passed (run 41, `runs/signoff.csv` held); `fsync_eco1`: 31 passed (run 42); the release runs are not made yet | open: release runs |
+| No released cell moved, at most 2,000 nets rerouted | n/a | 0 moved, 572 rerouted (318 cells added, 22 swept, 5 resized) | met |
 | The change confined to the magnitude bits and the new registers | n/a | `make check-confined`: PASS, only `est_data[0..17]` differ; the bad copy fails and is named | met |
-| Worst setup at SS within 5 ps, both modes | +25.7 ps func, +1,097 ps shift | +25.6 ps func, +1,095 ps shift | met |
+| Worst setup at SS within 5 ps, both modes | +25.7 ps func, +1,097 ps shift | +25.7 ps func, +1,095 ps shift | met |
 | Worst hold at FF within 5 ps, both modes | +9.8 ps, both modes | +9.8 ps, both modes | met |
-| New registers scanned, longest core chain at most 1% longer | 1,434 flops | 72 flops on chains 2, 3, 4, 6, 7 and 9, 12 each; longest 1,445 (+0.77%) | met; `make check-scan-final` on the ECO in run 41 |
+| New registers scanned, longest core chain at most 1% longer | 1,434 flops | 72 flops on chains 2, 3, 4, 6, 7 and 9, 12 each; longest 1,445 (+0.77%); `make check-scan-final` PASS | met |
 | Standard-cell power at TT on the workload at most 1% above release 1.1 | 50.05 mW | 50.19 mW, +0.28% (estimate) | met |
-| Insertion, skew, schedule, hold buffers, SLVT | met | sign-off clock skew 43.0 ps (42.8 ps in run 35); the own checks follow in run 41 | open (run 41) |
+| Insertion, skew, schedule | 299.0 to 332.5 ps, 33.5/22.7 ps, worst sink 12.3 ps | 299.2 to 335.4 ps at SS, skew 36.3/24.8 ps, worst sink 12.5 ps | met |
+| Hold buffers at most 2.5%, SLVT within its limit | 1.05%, 5.90% | 1.04% (1,992), 5.91% | met |
 | Throughput, latency, coverage and mutants on the patched copy | 275.03 MS/s, 203 cycles, 100%/99.5%, 30 of 30 | 275.03 MS/s, 203 cycles, 100% of lines and 99.5% of branches, mutants 100% (control 95%) | met |
 
 ## Status
@@ -112,17 +115,20 @@ checkout of b768fe6 with the same figures, and the release runs 34 and 36
 passed with 29 checks. Its RTL, scripts, constraints and layout are not
 changed by release 1.2, and `make signoff` rebuilds it first.
 
-Release 1.2 is ECO 1 on that layout, and it is not released yet. Its
-figures come from run 40, the sign-off command on the ECO built from the
-sources of commit 087260a in a working build folder (`runs/r14_eco1.rst`):
-31 checks passed, and `record` failed only because `runs/signoff.csv` had
-no row for `fsync_eco1`. Commit 7e42524 then split the ECO's routing into a
-stage of its own, so that the equivalence check runs before any wire is
-drawn, and run 41, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of 7e42524, builds and signs off both configurations. The release
-runs (`--release`) of both configurations are still to be made.
+Release 1.2 is ECO 1 on that layout, and it is signed off but not released
+yet: the release runs (`--release`) of both configurations are still to be
+made. Run 41 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
+checkout of commit f4b2bee: it rebuilt release 1.1 and ended with `SIGNOFF
+PASS fsync: 28 passed`, every own check passing and `runs/signoff.csv`
+unchanged for `fsync`, and then stopped in the ECO's synthesis on a fault of
+the ECO's make rules. Commit 4381fb4 fixes that rule alone, and run 42 is
+`make eco1-signoff SIGNOFF_FLAGS=--record THREADS=8` at 4381fb4 on run 41's
+build: `SIGNOFF PASS fsync_eco1: 31 passed`, and every own check on the
+ECO's layout passed, the confinement check included (`runs/r14_eco1.rst`).
+The release 1.2 figures in this README come from run 42; the commits after
+4381fb4 add the recorded rows and documents only.
 
-Against release 1.1, release 1.2 moves no released cell, routes 570 nets
+Against release 1.1, release 1.2 moves no released cell, routes 572 nets
 again, keeps the worst setup and hold within 0.1 ps, grows six core scan
 chains by twelve flops, and draws 0.28% more standard-cell power at TT
 (estimate).
@@ -134,8 +140,8 @@ The RTL of release 1.1 is frozen at commit 2372539, and with it the outline: cor
 ### Closed
 
 Every target of release 1.1 in the tables above is met, and so are the four
-targets of release 1.1 against release 1.0. Of release 1.2's targets, those
-marked met in its table are met by run 40. The work that is done:
+targets of release 1.1 against release 1.0. Every target of release 1.2 is
+met by run 42 but the release runs. The work that is done:
 
 - The specification, the interface description, the design review and the
   integration notes (`doc/`).
@@ -169,9 +175,10 @@ marked met in its table are met by run 40. The work that is done:
 
 Nothing stands in `signoff/pending`. What is still open or unchecked:
 
-- Release 1.2: run 41 (`make signoff` from a clean checkout for both
-  configurations, with every own check) and the release runs of both
-  configurations.
+- Release 1.2: the release runs (`signoff run ... --release`) of
+  `fsync_eco1` and `fsync` on run 42's build, and the tag `v1.2`. `make
+  signoff` from one clean checkout through both configurations has run in
+  two parts (runs 41 and 42), because of the rule fault above.
 - The bench compares the estimate word only while `est_valid` is high, so a
   change of `est_data` in other cycles is seen only by the confinement
   check (design review E9). No fault keeps pilot B's magnitude (E10), and
@@ -215,7 +222,8 @@ another host).
   PASS fsync: 29 passed` in the release run.
 - 1.2: not released yet. It is ECO 1 on the layout of release 1.1, built by
   `make eco1` and signed off by `make signoff`, which rebuilds release 1.1
-  first. Release 1.1 can still be rebuilt at any later commit: `make
+  first (runs 41 and 42 passed at commits f4b2bee and 4381fb4; the release
+  runs are still to be made). Release 1.1 can still be rebuilt at any later commit: `make
   handoff-1.1` collects its views in `build/handoff/1.1`, and `make
   signoff` signs it off as `fsync` before the ECO.
 
