@@ -185,7 +185,7 @@ gave its RTL list as a target-specific variable, which reached its
 prerequisites too, so the synthesis read every file under a doubled
 prefix::
 
-    ERROR: [SV-001] cannot read /work/rel15/build/eco1/build/eco1/rtl/clock_gate.sv
+    ERROR: [SV-001] cannot read .../build/eco1/build/eco1/rtl/clock_gate.sv
 
 Commit 4381fb4 passes the list in the check's own command. Run 42, ``make
 eco1-signoff SIGNOFF_FLAGS=--record THREADS=8`` at 4381fb4 on run 41's
