@@ -27,6 +27,14 @@ fails = "bench"
 patch = "eco/1_flywheel_magnitude/faults/every_pair.patch"
 fails = "bench"
 
+[[fault]]
+patch = "eco/1_flywheel_magnitude/faults/pilot_b.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/1_flywheel_magnitude/faults/threshold_retest.patch"
+fails = "bench"
+
 # The exceptions of the frozen comparison stand in their own file, written
 # by the patch stage; the committed copy must equal the built one
 [[rebuilt]]

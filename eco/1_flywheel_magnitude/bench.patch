@@ -272,7 +272,7 @@
      return check
  
  
-@@ -1724,6 +1813,201 @@
+@@ -1724,6 +1813,245 @@
      return case
  
  
@@ -471,16 +471,60 @@
 +    case.intent += [check] + [expect_states(chan, [2, 2, 2, 3, 3], part=part) for chan in (0, 1)]
 +
 +
++def part_coast_config(case, book):
++    part = len(case.parts)
++    pairs = [3, 8, 10, 13]
++    regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0232,
++                       pilot_sel=pilot_sel(pairs))
++    ready = restart(case, book, "coast_config",
++                    "a raised THR_LOCK and a new PILOT_SEL while the channels coast", 1616,
++                    pairs, regs, 3300)
++
++    # two frames each, so that both channels lock, then misses
++    levels = {0: 6000, 1: 9000}
++    delays = {0: -12, 1: 19}
++    first = {}
++    for chan in (0, 1):
++        first[chan] = first_sample_after(case, chan, ready + 600) + 50 + 80 * chan
++        for k in range(2):
++            add_frame(case, book, chan, first[chan] + 512 * k, pairs[chan], delays[chan],
++                      4 + 3 * chan, level=levels[chan])
++
++    # raise THR_LOCK above both kept magnitudes and move channel 1 to another pair
++    # The write lands halfway between the first and the second miss of both channels,
++    # where no candidate of either channel is near a threshold.
++    thr_raised = 0x1000
++    moved = [pairs[0], pairs[3], pairs[2], pairs[3]]
++    write = max(edge_of_sample(case, chan, first[chan] + 512 * 2 + 255 + 250) for chan in (0, 1))
++    case.write(write, THR_LOCK, thr_raised, note="threshold raised in flywheel")
++    case.write(write + 40, PILOT_SEL, pilot_sel(moved), note="pilot change in flywheel")
++    status_reads(case, ready + 4000, case.beats[-1][0], 9000)
++
++    def check(builder):
++        for chan in (0, 1):
++            records = builder.part_records(chan, part)
++            locked = records[1].estimate
++            if locked.mag >= 4 * thr_raised:
++                raise CaseError(f"coast_config: channel {chan} locks at {locked.mag}, above the "
++                                f"raised threshold")
++            coasted = [r for r in records[2:] if r.estimate.flywheel]
++            later = [r for r in coasted if r.edge_n > write + CONFIG_EDGES]
++            if len(later) < 2 or any(r.estimate.mag != locked.mag for r in coasted):
++                raise CaseError(f"coast_config: channel {chan} locked at {locked.mag}, coasts at "
++                                f"{[r.estimate.mag for r in coasted]}, {len(later)} after the write")
++    case.intent += [check] + [expect_states(chan, [1, 2, 3, 3, 3], part=part) for chan in (0, 1)]
++
++
  WRAP = 1 << 16
  
  
-@@ -1784,8 +2068,8 @@
+@@ -1784,8 +2112,8 @@
      "templates": case_templates,
      "adjacent": case_adjacent,
      "expiry": case_expiry,
 -    "lists": case_lists,
 -    "lost": case_lost,
-+    "lists": followed_by(case_lists, part_magnitude),
++    "lists": followed_by(case_lists, part_magnitude, part_coast_config),
 +    "lost": followed_by(case_lost, part_straight_lock),
      "drift": case_drift,
      "long_run": case_long_run,
