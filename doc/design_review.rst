@@ -150,7 +150,8 @@ FLYWHEEL_COUNT of 0, each reset alone, ``run`` toggled, PILOT_SEL and
 thresholds changed in flywheel, scan capture and random start states through
 the text. It found no case in which the text gives a wrong estimate word.
 Rows E14 to E17 concern release 1.1's own text, which the ECO does not
-change, and their covers are open.
+change in function. Release 1.2 corrects the interface for E14, E16 and
+E17, and E15 is open.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,9 @@ change, and their covers are open.
      - minor
      - Pilot A's, the value that the pair's own estimate carried in bits
        17:0.
-     - the ECO parts of bench runs ``lists`` and ``lost`` against the model; a
-       fault that keeps pilot B's magnitude is not planted (open)
+     - the ECO parts of bench runs ``lists`` and ``lost`` against the model;
+       fault ``pilot_b`` of ``signoff/fsync_eco1.toml``, a register that
+       keeps pilot B's magnitude, fails both
    * - E11
      - After power-up or a scan shift with no core reset, a channel can be
        in flywheel with any kept magnitude.
@@ -268,8 +270,10 @@ change, and their covers are open.
      - minor
      - The interface says that state 3 alone marks a coasted frame and that
        the kept values are repeated as the pair gave them.
-     - the straight-lock part of bench run ``lost`` changes PILOT_SEL with
-       ``run`` at 0; a change in flywheel is not run (open)
+     - the coast_config part of bench run ``lists``: between two misses of
+       two coasting channels, THR_LOCK is raised above both kept magnitudes
+       and channel 1's PILOT_SEL changes; fault ``threshold_retest``, which
+       sends the magnitude only while it passes THR_LOCK, fails it
    * - E13
      - The premise that release 1.1 already writes the bin and delay on every
        estimate of a declared pair was not checked.
@@ -281,9 +285,11 @@ change, and their covers are open.
      - CHECK_COUNT written while a channel is in check: "lock when the hits
        reach CHECK_COUNT" can be read as equal or at least.
      - minor
-     - To be written from the RTL, which locks when the hits are at least
-       CHECK_COUNT.
-     - open
+     - The check row says that the channel locks when the hits are at least
+       CHECK_COUNT, after an in-window or an out-of-window pair, as the RTL
+       and the model do.
+     - RTL and model read for it; no case lowers CHECK_COUNT while a channel
+       is in check (open)
    * - E15
      - A flywheel estimate has no latency bound in the interface.
      - minor
@@ -292,13 +298,14 @@ change, and their covers are open.
    * - E16
      - Step 4 does not say which E it uses after a restart in check.
      - editorial
-     - Step 4 uses E as step 3 left it.
-     - open
+     - Step 4 uses E as step 3 left it, so a pair that sets E is never
+       followed by a miss in the same evaluation.
+     - none (text); the RTL tests the miss only when no pair set E
    * - E17
      - The core reset row does not say that the hold-off ends.
      - minor
-     - Add "and no hold-off".
-     - open
+     - The row says that the channels return to search with no hold-off.
+     - none (text)
    * - E18
      - The field table gives bin, frame start and magnitude as pilot A's
        values with no pointer to the flywheel exception.

@@ -268,8 +268,9 @@ hypothesis, in these steps:
    gives, where *E* is the expected frame start and "in window" means that
    the signed 16-bit difference *f* - *E* lies within +/-SLIP.
 4. Miss. In check, lock and flywheel, a miss occurs when the signed 16-bit
-   value *N* - (*E* + 255) exceeds SLIP + 40. Pilot A of a frame in window
-   can no longer be paired by then, because its entry has expired.
+   value *N* - (*E* + 255) exceeds SLIP + 40, with *E* as step 3 left it, so
+   an evaluation whose pair sets *E* has no miss. Pilot A of a frame in
+   window can no longer be paired by then, because its entry has expired.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +282,7 @@ hypothesis, in these steps:
      - go to check with one hit, or to lock if CHECK_COUNT <= 1; E = f + FRAME_LEN; estimate
      - (not tested)
    * - check
-     - in window: one more hit, lock when the hits reach CHECK_COUNT; out of window: restart with one hit; E = f + FRAME_LEN in both; estimate
+     - in window: one more hit; out of window: restart with one hit; in both, lock if the hits are then at least CHECK_COUNT, misses = 0; E = f + FRAME_LEN; estimate
      - go to search, no estimate
    * - lock
      - in window: stay in lock, misses = 0, E = f + FRAME_LEN, estimate; out of window: ignored
@@ -541,12 +542,13 @@ ring beats are then ignored, and the outputs of the domain are low.
    * - core
      - Beats in flight in the delay line are lost and ``smp_out_valid`` stays
        low until beats that entered after the reset leave. Sample indices
-       restart at 0, every channel returns to search with empty lists, and the
-       core's configuration returns to the register defaults with ``run`` = 0
-       until the ring sends the register values again, which it does without
-       a write within 1 us of the reset's end. A template write that the
-       ring had started is completed after the reset, never lost or half
-       written. The template memory keeps its contents.
+       restart at 0, every channel returns to search with empty lists and no
+       hold-off, and the core's configuration returns to the register
+       defaults with ``run`` = 0 until the ring sends the register values
+       again, which it does without a write within 1 us of the reset's end.
+       A template write that the ring had started is completed after the
+       reset, never lost or half written. The template memory keeps its
+       contents.
    * - ring
      - Registers return to their defaults and sticky bits clear. The core keeps
        its configuration and runs on, so CTRL may then read 0 while STATUS
