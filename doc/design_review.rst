@@ -150,8 +150,7 @@ FLYWHEEL_COUNT of 0, each reset alone, ``run`` toggled, PILOT_SEL and
 thresholds changed in flywheel, scan capture and random start states through
 the text. It found no case in which the text gives a wrong estimate word.
 Rows E14 to E17 concern release 1.1's own text, which the ECO does not
-change in function. Release 1.2 corrects the interface for E14, E16 and
-E17, and E15 is open.
+change in function. Release 1.2 corrects the interface for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +292,11 @@ E17, and E15 is open.
    * - E15
      - A flywheel estimate has no latency bound in the interface.
      - minor
-     - A bound from the acceptance of the group's last sample.
-     - open
+     - The interface bounds a flywheel estimate at 400 cycles after the
+       acceptance of sample N, while the samples arrive every 16 cycles.
+     - the ECO's bench times every flywheel estimate whose samples arrive
+       so (35 of 37 in its runs, 104 to 129 cycles); a copy of the bench
+       with a limit of 110 fails ``workload``
    * - E16
      - Step 4 does not say which E it uses after a restart in check.
      - editorial

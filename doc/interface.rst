@@ -356,9 +356,11 @@ appears in no estimate, because a pair always leaves search.
 For a declared pair, while the channel's samples arrive every 16 cycles,
 ``est_valid`` is sampled high at most 400 cycles after the edge that accepted
 the later pilot's last sample (sample max(*n*\ :sub:`A`,
-*n*\ :sub:`B`)). At most one estimate leaves in a cycle, and a channel's
-estimates leave in the order of its evaluations. Estimates of different
-channels may leave in any order.
+*n*\ :sub:`B`)). A flywheel estimate is sampled high at most 400 cycles
+after the edge that accepted sample *N* of the evaluation that found the
+miss, under the same condition. At most one estimate leaves in a cycle,
+and a channel's estimates leave in the order of its evaluations. Estimates
+of different channels may leave in any order.
 
 Station time stamp
 ~~~~~~~~~~~~~~~~~~

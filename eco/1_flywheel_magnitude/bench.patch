@@ -9,16 +9,17 @@
      for (int k = 0; k < 16; k++) meta[k] = '0;
      $readmemh({case_dir, "meta.hex"}, meta);
      if (meta[5] == 0 || $isunknown(meta[5])) begin
-@@ -366,6 +366,8 @@
+@@ -366,6 +366,9 @@
    int          exp_next [0:3];
    int          est_seen = 0;
    int          est_ignored = 0;
 +  int          flywheel_matched = 0;
 +  int          flywheel_carried = 0;
++  int          max_flywheel_latency = 0;
    int          max_latency = 0;
    int          last_pair_beat_a[0:3];
  
-@@ -477,6 +479,10 @@
+@@ -477,12 +480,25 @@
        return;
      end
      if (!exp_flags[c][k][1]) last_pair_beat_a[c] = exp_a[c][k];
@@ -28,13 +29,33 @@
 +    end
      if (exp_flags[c][k][0]) begin
        latency = now - accept_edge[exp_later[c][k]];
-       if (latency > max_latency) max_latency = latency;
-@@ -967,6 +973,8 @@
+-      if (latency > max_latency) max_latency = latency;
+-      if (latency > LATENCY_LIMIT)
+-        fail($sformatf("edge %0d: estimate %s took %0d cycles after the later pilot's last sample",
+-                       now, est_text(est_data), latency));
++      if (exp_flags[c][k][1]) begin
++        if (latency > max_flywheel_latency) max_flywheel_latency = latency;
++      end else begin
++        if (latency > max_latency) max_latency = latency;
++      end
++      if (latency > LATENCY_LIMIT) begin
++        if (exp_flags[c][k][1])
++          fail($sformatf("edge %0d: estimate %s took %0d cycles after the acceptance of sample N",
++                         now, est_text(est_data), latency));
++        else
++          fail($sformatf("edge %0d: estimate %s took %0d cycles after the later pilot's last sample",
++                         now, est_text(est_data), latency));
++      end
+     end
+   endtask
+ 
+@@ -967,6 +983,9 @@
        $display("BENCH largest estimate latency %0d cycles", max_latency);
      end
      $display("BENCH largest stamp lag %0.1f ns of %0.1f ns allowed", stamp_lag_max, stamp_tolerance_ns);
 +    $display("BENCH %0d flywheel estimates matched, %0d of them with a magnitude",
 +             flywheel_matched, flywheel_carried);
++    $display("BENCH largest flywheel estimate latency %0d cycles after sample N", max_flywheel_latency);
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
@@ -183,7 +204,20 @@
      def prefix_signals(self):
          """Put the bench's own samples in place of the first case.prefix beats."""
          case = self.case
-@@ -707,6 +764,11 @@
+@@ -698,15 +755,21 @@
+                         beat_later = indices[estimate.count_later]
+                         beat_a = indices[estimate.count_a]
+                     edge_later = case.beats[beat_later][0]
+-                    latency = not estimate.flywheel and self.regular(chan, indices,
+-                                                                       estimate.count_later,
+-                                                                       estimate.count_n)
++                    # A flywheel estimate's latency counts from sample N, whose beat
++                    # stands in beat_later.
++                    first = estimate.count_n if estimate.flywheel else estimate.count_later
++                    latency = self.regular(chan, indices, first, estimate.count_n)
+                     record = Expected(estimate, beat_later, beat_a, edge_n, edge_later, latency)
+                     self.expected.append(record)
+                     self.estimates[chan].append(record)
  
      def regular(self, chan, indices, first, last):
          edges = [self.case.beats[indices[k]][0] for k in range(first, min(last + 5, len(indices)))]
@@ -195,7 +229,7 @@
          return all(b - a == 16 for a, b in zip(edges, edges[1:]))
  
      # status register expectations
-@@ -868,12 +930,29 @@
+@@ -868,12 +931,29 @@
  
      # intent of the case
  
@@ -227,7 +261,7 @@
  
      # output files
  
-@@ -881,6 +960,8 @@
+@@ -881,6 +961,8 @@
          case = self.case
          folder.mkdir(parents=True, exist_ok=True)
          note = f"{HEADER}\n// case {case.name}: {case.description}\n"
@@ -236,7 +270,7 @@
  
          # beats with gap, accepted flag, channel, I and Q
          # The bench makes the prefix beats itself, so the file starts after them and
-@@ -956,9 +1037,16 @@
+@@ -956,9 +1038,16 @@
          case = self.case
          per_chan = {c: len([r for r in self.expected if r.estimate.chan == c]) for c in range(4)}
          stamps = sum(1 for op in case.ops if op.kind == KIND_STAMP)
@@ -256,7 +290,7 @@
  
  
  # common set-up of a run
-@@ -1024,11 +1112,12 @@
+@@ -1024,11 +1113,12 @@
      raise CaseError(f"{case.name}: channel {chan} has no sample {count}")
  
  
@@ -272,7 +306,7 @@
      return check
  
  
-@@ -1724,6 +1813,245 @@
+@@ -1724,6 +1814,245 @@
      return case
  
  
@@ -518,7 +552,7 @@
  WRAP = 1 << 16
  
  
-@@ -1784,8 +2112,8 @@
+@@ -1784,8 +2113,8 @@
      "templates": case_templates,
      "adjacent": case_adjacent,
      "expiry": case_expiry,
