@@ -442,3 +442,23 @@ later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS fsync_eco1, 31 checks
      - 15,419 (91,360 cells)
      - r14_eco1.rst
+   * - 43
+     - c02a8bf (on run 42's build)
+     - ECO release run, stopped after coverage (the bench was to change)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; lock, design, bench, grid, macros and coverage passed
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst
+   * - 44
+     - working copies of ad0a2a8 and 7941bf3
+     - ECO bench in Verilator, then sign-off design, bench and faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; bench 18 of 18, faults 4 of 4
+     - n/a
+     - r14_eco1.rst

@@ -218,3 +218,73 @@ Standard-cell power at TT (estimate)     50.05 mW              50.19 mW (+0.28%)
 Not run yet: the release runs (``--release``) of both configurations on
 this build. The figures that rest on the SRAMs' typical-only views (timing
 through them, power and IR drop) are estimates.
+
+Two more wrong versions (runs 43 and 44)
+----------------------------------------
+
+Run 43 was the release run of ``fsync_eco1`` (``signoff run
+signoff/fsync_eco1.toml --release``) at c02a8bf on run 42's build. It was
+stopped after ten minutes, with lock, design, bench, grid, macros and
+coverage passed, because two covers of the design review were still open
+and closing them changes the ECO's bench and faults, which the release run
+must judge as they land. It counts for nothing.
+
+The open covers were E10 (no fault kept pilot B's magnitude) and E12 (no
+case changed THR_LOCK or PILOT_SEL while a channel coasts). The bench
+compares every estimate word with the model, and pilot B's candidate
+magnitude differs from pilot A's even at equal levels, so a register that
+keeps pilot B's magnitude already fails the existing parts. E12 needed a
+new scenario. It is a third part of the ``lists`` run, ``coast_config``:
+channels 0 and 1 lock on two frames (CHECK_COUNT 2, FLYWHEEL_COUNT 3) and
+then miss three frames. About 250 samples after the first miss, THR_LOCK
+goes from 0x0400 to 0x1000, above both kept magnitudes (4,297 and 10,907),
+and channel 1's PILOT_SEL moves it to pair 13. The generator checks that
+two flywheel estimates of each channel follow the write and that all three
+carry the magnitude of the lock's pair.
+
+Run 44 ran the new part in Verilator (the bench of the patched copy, with
+the RTL named in the first column) and then the sign-off command's design,
+bench and faults checks on a scratch copy of ad0a2a8, four threads, where
+the lock was not compared:
+
+=======================================  ======================================
+RTL                                      Bench run ``lists``
+=======================================  ======================================
+ECO 1                                    BENCH PASS, 14 flywheel estimates
+                                         matched, 14 with a magnitude
+release 1.1                              BENCH FAIL, 14 errors (8 before the
+                                         new part), every one a flywheel
+                                         magnitude of 0
+ECO 1 keeping pilot B's magnitude        BENCH FAIL, 14 errors; ``lost`` 4
+ECO 1 sending it only above THR_LOCK     BENCH FAIL, 4 errors, all in
+                                         ``coast_config`` after the write
+=======================================  ======================================
+
+::
+
+    ERROR ... channel 0 estimate 29 is 39d06bfc0000 (ch 0 state 3 bin 4 delay -12 start 6911 mag 0),
+              expected 39d06bfc10c9 (ch 0 state 3 bin 4 delay -12 start 6911 mag 4297)
+    PASS  bench        18 of 18 items passed, 54 s
+    PASS  faults       4 of 4 items passed, 175 s
+
+The two versions are now faults ``pilot_b`` and ``threshold_retest`` of
+``signoff/fsync_eco1.toml`` (commit ad0a2a8). The threshold fault passes
+every other run, so the new part is what catches it. The interface now
+also settles review rows E14, E16 and E17 (commit 3a0ec50).
+
+Review row E15 asked for a latency bound on flywheel estimates, which the
+bench did not time. Measured from the acceptance of sample *N* of the
+evaluation that found the miss, the 37 flywheel estimates of the ECO's
+runs left 104 to 129 cycles later, against about 141 by the latency budget
+(a held write, the wait for the slot, its segments and the pipeline). The
+interface now gives them the limit of 400 cycles of a declared pair, under
+the same condition of regular samples, and the bench judges the 35 whose
+samples arrive so (two in ``drift`` do not). A copy of the bench with a
+limit of 110 cycles fails ``workload`` with a flywheel estimate at 123
+cycles (commit 7941bf3). With every patch of 7941bf3 on a scratch copy,
+the sign-off command's bench and faults checks passed again::
+
+    BENCH largest flywheel estimate latency 129 cycles after sample N
+    PASS  bench        18 of 18 items passed, 53 s
+    PASS  faults       4 of 4 items passed, 126 s
+    figures: bench_sample_rate_msps=275.03 bench_est_latency_cycles=203
