@@ -3,11 +3,12 @@ Runs
 
 Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
-standard-cell area in um2. The records beside this page give the cause and
-the fix of each run that decided something. ``signoff.csv`` holds the main
-figures of run 33 for ``fsync`` (held by run 41) and of run 42 for
-``fsync_eco1``; ``make signoff SIGNOFF_FLAGS=--record`` writes it, and
-later sign-off runs are held within 2% of it.
+standard-cell area in um2. The records beside this page give the cause
+and the fix of each run that decided something. ``signoff.csv`` holds
+the main figures of run 33 for ``fsync`` and of run 42 for
+``fsync_eco1``; ``make signoff SIGNOFF_FLAGS=--record`` writes it, runs
+41 and 45 wrote it again with the same values, and later sign-off runs
+are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -461,4 +462,34 @@ later sign-off runs are held within 2% of it.
      - n/a
      - n/a; bench 18 of 18, faults 4 of 4
      - n/a
+     - r14_eco1.rst
+   * - 45
+     - 5f25d19
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean checkout: release 1.1, then ECO 1
+     - +25.7 (sign-off, extracted), both
+     - 0
+     - +9.8 (sign-off, extracted), both
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS fsync, 28 checks, and fsync_eco1, 31 checks; every own check passed
+     - 15,366 (91,064 cells); ECO 1 15,419 (91,360 cells)
+     - r14_eco1.rst
+   * - 46
+     - 5f25d19 (on run 45's build)
+     - ``signoff run signoff/fsync_eco1.toml --release``
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; SIGNOFF PASS fsync_eco1, 32 checks, nothing open
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst
+   * - 47
+     - 5f25d19 (on run 45's build)
+     - ``signoff run signoff/fsync.toml --release``
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; SIGNOFF PASS fsync, 29 checks, nothing open
+     - 15,366 (91,064 cells)
      - r14_eco1.rst

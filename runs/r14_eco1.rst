@@ -215,9 +215,9 @@ Hold buffers, SLVT share                 1.05%, 5.90%          1.04%, 5.91%
 Standard-cell power at TT (estimate)     50.05 mW              50.19 mW (+0.28%)
 =======================================  ====================  ====================
 
-Not run yet: the release runs (``--release``) of both configurations on
-this build. The figures that rest on the SRAMs' typical-only views (timing
-through them, power and IR drop) are estimates.
+The release runs of both configurations were not made on this build; runs 45
+to 47 made them on a new one (below). The figures that rest on the SRAMs'
+typical-only views (timing through them, power and IR drop) are estimates.
 
 Two more wrong versions (runs 43 and 44)
 ----------------------------------------
@@ -288,3 +288,68 @@ the sign-off command's bench and faults checks passed again::
     PASS  bench        18 of 18 items passed, 53 s
     PASS  faults       4 of 4 items passed, 126 s
     figures: bench_sample_rate_msps=275.03 bench_est_latency_cycles=203
+
+Clean checkout and the release runs (runs 45 to 47)
+---------------------------------------------------
+
+The bench, cases and faults changed after run 42 (commits ad0a2a8 to
+7941bf3), so the ECO was built and signed off again from a clean checkout
+before the release runs. A first start of ``make signoff`` at 3a0ec50 was
+cut off when the build host stopped, and its build was lost with it. Run
+45 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean
+checkout of 5f25d19. It rebuilt release 1.1, built ECO 1 on its final
+database and took 64 minutes. Every own check passed on both layouts, each
+check rejected its bad input, and ``runs/signoff.csv`` was written again
+with the same values::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: 12 passed
+    PASS  faults       4 of 4 items passed, 93 s
+    SIGNOFF PASS fsync_eco1: 31 passed; not applicable: antenna, levels, record
+    confined: PASS, the change is confined to u_estimator.est_data[0..17] and the new registers ...
+    SCAN 16 chains, longest 1445 flops, 1701 shift cycles of 5.0 ns
+    standard cells           91360    29.806    20.293    0.091   50.190
+
+Runs 46 and 47 are the release runs on that build, one after the other, on
+8 threads: ``signoff run signoff/fsync_eco1.toml --release`` (25 minutes)
+and ``signoff run signoff/fsync.toml --release`` (27 minutes). Both
+compared the lock and passed with nothing open::
+
+    PASS  frozen       7 of 7 items passed, 297 s
+            note: placement: frozen.except allows 22 changes
+            note: clock_tree: frozen.except allows 72 changes
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 94 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fsync_eco1: 32 passed; not applicable: antenna, levels
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the bench alone binds the mutant score. It caught 29 of 30
+mutants in both configurations (96.7%, at least 85) and 19 of 20 in
+control (95%, at least 70). The survivor outside control holds the history
+tile's wrap flag at 0, which only the long run past the sample index wrap
+reaches (``make long-run`` catches it, as in release 1.1). The control
+survivor is the one argued equivalent in ``tests/README.rst``.
+
+Every figure of runs 45 to 47 equals that of runs 41 and 42:
+
+=======================================  ====================  ====================
+Figure                                   Release 1.1 (run 45)  ECO 1 (run 45)
+=======================================  ====================  ====================
+Worst setup, functional mode, SS         +25.7 ps              +25.7 ps
+Worst hold, both modes, FF               +9.8 ps               +9.8 ps
+Cells, standard-cell area                91,064, 15,366 um2    91,360, 15,419 um2
+Cells moved, rerouted nets               n/a                   0, 572
+Insertion at SS, skew SS/FF              299.0 to 332.5 ps,    299.2 to 335.4 ps,
+                                         33.5/22.7 ps          36.3/24.8 ps
+Worst scheduled sink                     12.3 ps               12.5 ps
+Hold buffers, SLVT share                 1.05%, 5.90%          1.04%, 5.91%
+Longest core chain                       1,434 flops           1,445 flops (+0.77%)
+Standard-cell power at TT (estimate)     50.05 mW              50.19 mW (+0.28%)
+Throughput, estimate latency             275.03 MS/s, 203      275.03 MS/s, 203
+=======================================  ====================  ====================
+
+The DRC deck ran on 124 of the die's 620 windows in each configuration, as
+the sign-off command draws them. Timing through the SRAMs, power and IR
+drop rest on the SRAMs' typical-only views and are estimates.

@@ -23,7 +23,9 @@ as they are, and the patched layout has 91,360 cells.
 The picture is the final layout of run 33 (`make picture`). Each cell is
 drawn in the colour of the unit that holds it; a combinational cell counts
 with the unit of the registers it feeds. The SRAMs are outlined in white and
-filled with a dark shade of their unit's colour.
+filled with a dark shade of their unit's colour. Release 1.2's layout,
+drawn by the same script from run 45's ECO database, differs from this
+picture in 191 of its 263,568 pixels.
 
 | Colour | Unit |
 |---|---|
@@ -85,15 +87,15 @@ release 1.0 (`runs/r12_release_1_1.rst`):
 | Every target of the specification, the die-area goal, the schedule, insertion and skew | met | met | met |
 
 Release 1.2 is ECO 1 on release 1.1's database, with targets of its own
-against release 1.1 (`runs/r14_eco1.rst`). Run 41 is `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit f4b2bee, which
-signed off release 1.1 again; its ECO part stopped on a fault of the ECO's
-make rules, and run 42 is `make eco1-signoff SIGNOFF_FLAGS=--record` on
-that build at commit 4381fb4, which fixes only that rule.
+against release 1.1 (`runs/r14_eco1.rst`). Run 45 is `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 5f25d19,
+which signed off release 1.1 and then ECO 1 with every own check, and runs
+46 and 47 are the release runs (`--release`) on its build. Runs 41 and 42
+gave the same figures at commits f4b2bee and 4381fb4.
 
-| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 42) | State |
+| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 45) | State |
 |---|---|---|---|
-| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync`: 28 passed (run 41, `runs/signoff.csv` held); `fsync_eco1`: 31 passed (run 42); the release runs are not made yet | open: release runs |
+| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync`: 28 passed, `fsync_eco1`: 31 passed (run 45, `runs/signoff.csv` held); with `--release`, `fsync_eco1` 32 passed (run 46) and `fsync` 29 passed (run 47), nothing open | met |
 | No released cell moved, at most 2,000 nets rerouted | n/a | 0 moved, 572 rerouted (318 cells added, 22 swept, 5 resized) | met |
 | The change confined to the magnitude bits and the new registers | n/a | `make check-confined`: PASS, only `est_data[0..17]` differ; the bad copy fails and is named | met |
 | Worst setup at SS within 5 ps, both modes | +25.7 ps func, +1,097 ps shift | +25.7 ps func, +1,095 ps shift | met |
@@ -102,7 +104,7 @@ that build at commit 4381fb4, which fixes only that rule.
 | Standard-cell power at TT on the workload at most 1% above release 1.1 | 50.05 mW | 50.19 mW, +0.28% (estimate) | met |
 | Insertion, skew, schedule | 299.0 to 332.5 ps, 33.5/22.7 ps, worst sink 12.3 ps | 299.2 to 335.4 ps at SS, skew 36.3/24.8 ps, worst sink 12.5 ps | met |
 | Hold buffers at most 2.5%, SLVT within its limit | 1.05%, 5.90% | 1.04% (1,992), 5.91% | met |
-| Throughput, latency, coverage and mutants on the patched copy | 275.03 MS/s, 203 cycles, 100%/99.5%, 30 of 30 | 275.03 MS/s, 203 cycles, 100% of lines and 99.5% of branches, mutants 100% (control 95%) | met |
+| Throughput, latency, coverage and mutants on the patched copy | 275.03 MS/s, 203 cycles, 100%/99.5%, 30 of 30 | 275.03 MS/s, 203 cycles, 100% of lines and 99.5% of branches; mutants 30 of 30 with the long run (run 45), 29 of 30 by the bench alone (run 46), 19 of 20 in control | met |
 
 ## Status
 
@@ -115,18 +117,18 @@ checkout of b768fe6 with the same figures, and the release runs 34 and 36
 passed with 29 checks. Its RTL, scripts, constraints and layout are not
 changed by release 1.2, and `make signoff` rebuilds it first.
 
-Release 1.2 is ECO 1 on that layout, and it is signed off but not released
-yet: the release runs (`--release`) of both configurations are still to be
-made. Run 41 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
-checkout of commit f4b2bee: it rebuilt release 1.1 and ended with `SIGNOFF
-PASS fsync: 28 passed`, every own check passing and `runs/signoff.csv`
-unchanged for `fsync`, and then stopped in the ECO's synthesis on a fault of
-the ECO's make rules. Commit 4381fb4 fixes that rule alone, and run 42 is
-`make eco1-signoff SIGNOFF_FLAGS=--record THREADS=8` at 4381fb4 on run 41's
-build: `SIGNOFF PASS fsync_eco1: 31 passed`, and every own check on the
-ECO's layout passed, the confinement check included (`runs/r14_eco1.rst`).
-The release 1.2 figures in this README come from run 42; the commits after
-4381fb4 add the recorded rows and documents only.
+Release 1.2 is ECO 1 on that layout, and it is signed off and released
+(see Release). Its figures in this README come from commit 5f25d19: run 45,
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
+that commit, rebuilt release 1.1 and ended with `SIGNOFF PASS fsync: 28
+passed`, then built ECO 1 on that database and ended with `SIGNOFF PASS
+fsync_eco1: 31 passed`, with every own check passing on both layouts, the
+confinement check included, and `runs/signoff.csv` unchanged. On that
+build the release runs ended with `SIGNOFF PASS fsync_eco1: 32 passed`
+(run 46) and `SIGNOFF PASS fsync: 29 passed` (run 47), with nothing open
+(`runs/r14_eco1.rst`). The commits after 5f25d19 add the recorded rows and
+documents only. Runs 41 and 42, at commits f4b2bee and 4381fb4, had given
+the same figures.
 
 Against release 1.1, release 1.2 moves no released cell, routes 572 nets
 again, keeps the worst setup and hold within 0.1 ps, grows six core scan
@@ -141,7 +143,7 @@ The RTL of release 1.1 is frozen at commit 2372539, and with it the outline: cor
 
 Every target of release 1.1 in the tables above is met, and so are the four
 targets of release 1.1 against release 1.0. Every target of release 1.2 is
-met by run 42 but the release runs. The work that is done:
+met by runs 45 to 47. The work that is done:
 
 - The specification, the interface description, the design review and the
   integration notes (`doc/`).
@@ -160,8 +162,11 @@ met by run 42 but the release runs. The work that is done:
   left out) and faster flavours for the sample inputs' surplus hold
   padding, the GDS merge and the hand-off views (`make handoff-1.1`).
 - ECO 1 (`make eco1`): the change in the interface and the specification
-  and its review, the patches of the RTL, model, bench and cases, the two
-  wrong versions as faults, and the database script that copies the new
+  and its review, the patches of the RTL, model, bench and cases, four
+  wrong versions as faults (one register for all channels, a write on every
+  declared pair, pilot B's magnitude, and the magnitude sent only while it
+  passes THR_LOCK), the latency bound of flywheel estimates that the bench
+  times, and the database script that copies the new
   cones into release 1.1's final database, places the new cells in the fill,
   stitches the new flops into six core chains, proves the placed patch equal
   to the patched RTL, routes the touched nets and recovers setup by cell
@@ -175,15 +180,12 @@ met by run 42 but the release runs. The work that is done:
 
 Nothing stands in `signoff/pending`. What is still open or unchecked:
 
-- Release 1.2: the release runs (`signoff run ... --release`) of
-  `fsync_eco1` and `fsync` on run 42's build, and the tag `v1.2`. `make
-  signoff` from one clean checkout through both configurations has run in
-  two parts (runs 41 and 42), because of the rule fault above.
 - The bench compares the estimate word only while `est_valid` is high, so a
   change of `est_data` in other cycles is seen only by the confinement
-  check (design review E9). No fault keeps pilot B's magnitude (E10), and
-  no case changes PILOT_SEL or a threshold while a channel is in flywheel
-  (E12). The review's rows E14 to E17 on release 1.1's own text are open.
+  check (design review E9). No case lowers CHECK_COUNT while a channel is
+  in check (E14), which the RTL and the model were read for. Two flywheel
+  estimates of the `drift` run, whose samples do not arrive every 16
+  cycles, are not timed against the latency bound (E15).
 - The DRC deck ran on 124 of the die's 620 windows, as the sign-off
   command draws them; the other windows were not checked.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
@@ -201,7 +203,7 @@ Nothing stands in `signoff/pending`. What is still open or unchecked:
 A tag does not travel with every copy of the repository, so each release is
 named here by its commit. To rebuild one, check out the commit and run
 `make signoff` (run 33 took 74 minutes on 8 threads, and run 35 took 65 on
-another host).
+another host; run 45, which builds ECO 1 as well, took 64).
 
 - 1.0 (tag `v1.0`): the layout of run 17, `make signoff` from a clean
   checkout at commit 8acfed9, which ended with `SIGNOFF PASS fsync: 28
@@ -220,12 +222,19 @@ another host).
   after 40135b1 change documents only. Runs 35 and 36 repeated both steps
   from a clean checkout of b768fe6, with the same figures and `SIGNOFF
   PASS fsync: 29 passed` in the release run.
-- 1.2: not released yet. It is ECO 1 on the layout of release 1.1, built by
-  `make eco1` and signed off by `make signoff`, which rebuilds release 1.1
-  first (runs 41 and 42 passed at commits f4b2bee and 4381fb4; the release
-  runs are still to be made). Release 1.1 can still be rebuilt at any later commit: `make
-  handoff-1.1` collects its views in `build/handoff/1.1`, and `make
-  signoff` signs it off as `fsync` before the ECO.
+- 1.2 (tag `v1.2`): ECO 1 on the layout of release 1.1, built by `make
+  eco1` on release 1.1's database. Run 45, `make signoff` from a clean
+  checkout at commit 5f25d19, rebuilt release 1.1 and signed it off as
+  `fsync` (28 passed), then built ECO 1 and ended with `SIGNOFF PASS
+  fsync_eco1: 31 passed`, every own check passing on both layouts. The
+  release runs on that build at 5f25d19, `signoff run
+  signoff/fsync_eco1.toml --release` (run 46) and `signoff run
+  signoff/fsync.toml --release` (run 47), ended with `SIGNOFF PASS
+  fsync_eco1: 32 passed` and `SIGNOFF PASS fsync: 29 passed`, with
+  nothing open (`runs/r14_eco1.rst`). The commits after 5f25d19 change
+  documents only. `make handoff` collects release 1.2's views in
+  `build/handoff/1.2`, and `make handoff-1.1` still collects release
+  1.1's in `build/handoff/1.1`; `make signoff` builds and signs off both.
 
 ## Building the views
 
