@@ -287,8 +287,10 @@ change in function. Release 1.2 corrects the interface for each of them.
      - The check row says that the channel locks when the hits are at least
        CHECK_COUNT, after an in-window or an out-of-window pair, as the RTL
        and the model do.
-     - RTL and model read for it; no case lowers CHECK_COUNT while a channel
-       is in check (open)
+     - the check_lower part of bench run ``lost``: CHECK_COUNT goes from 4
+       to 1 while channels 0 and 1 hold two hits and one, and the next pair
+       of each locks it; fault ``check_equal``, which locks only when the
+       hits equal the count, fails it (the bench without the part passed it)
    * - E15
      - A flywheel estimate has no latency bound in the interface.
      - minor

@@ -35,6 +35,11 @@ fails = "bench"
 patch = "eco/1_flywheel_magnitude/faults/threshold_retest.patch"
 fails = "bench"
 
+# A wrong reading of the check rule, which the bench must catch too
+[[fault]]
+patch = "eco/1_flywheel_magnitude/faults/check_equal.patch"
+fails = "bench"
+
 # The exceptions of the frozen comparison stand in their own file, written
 # by the patch stage; the committed copy must equal the built one
 [[rebuilt]]

@@ -306,7 +306,7 @@
      return check
  
  
-@@ -1724,6 +1814,245 @@
+@@ -1724,6 +1814,282 @@
      return case
  
  
@@ -549,17 +549,54 @@
 +    case.intent += [check] + [expect_states(chan, [1, 2, 3, 3, 3], part=part) for chan in (0, 1)]
 +
 +
++def part_check_lower(case, book):
++    part = len(case.parts)
++    pairs = [2, 7, 4, 11]
++    regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0234,
++                       pilot_sel=pilot_sel(pairs))
++    ready = restart(case, book, "check_lower",
++                    "CHECK_COUNT lowered while two channels are in check", 1717,
++                    pairs, regs, 2250)
++
++    # channel 0 gets two frames before the write, channel 1 one
++    delays = {0: 5, 1: -9}
++    frames = {0: range(4), 1: range(1, 4)}
++    first = {}
++    for chan in (0, 1):
++        first[chan] = first_sample_after(case, chan, ready + 600) + 40 + 70 * chan
++        for k in frames[chan]:
++            add_frame(case, book, chan, first[chan] + 512 * k, pairs[chan], delays[chan],
++                      2 + 3 * chan, level=8000)
++
++    # lower CHECK_COUNT from 4 to 1 between the second and third frames of channel 0
++    # The next pair in window takes each channel's hits above the new count, so it
++    # locks the channel only if the hits are compared as at least the count.
++    write = max(edge_of_sample(case, chan, first[chan] + 512 + 255 + 250) for chan in (0, 1))
++    case.write(write, SCLF, 0x0231, note="CHECK_COUNT lowered in check")
++    status_reads(case, ready + 4000, case.beats[-1][0], 9000)
++
++    def check(builder):
++        for chan, before in ((0, 2), (1, 1)):
++            records = builder.part_records(chan, part)
++            if len(records) < before + 2 or records[before - 1].edge_n > write or \
++                    records[before].edge_n < write + CONFIG_EDGES:
++                raise CaseError(f"check_lower: channel {chan} estimates at "
++                                f"{[r.edge_n for r in records]}, the write at {write}")
++    case.intent += [check, expect_states(0, [1, 1, 2, 2], part=part),
++                    expect_states(1, [1, 2, 2], part=part)]
++
++
  WRAP = 1 << 16
  
  
-@@ -1784,8 +2113,8 @@
+@@ -1784,8 +2150,8 @@
      "templates": case_templates,
      "adjacent": case_adjacent,
      "expiry": case_expiry,
 -    "lists": case_lists,
 -    "lost": case_lost,
 +    "lists": followed_by(case_lists, part_magnitude, part_coast_config),
-+    "lost": followed_by(case_lost, part_straight_lock),
++    "lost": followed_by(case_lost, part_straight_lock, part_check_lower),
      "drift": case_drift,
      "long_run": case_long_run,
  }
