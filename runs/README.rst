@@ -493,3 +493,13 @@ are held within 2% of it.
      - 0; SIGNOFF PASS fsync, 29 checks, nothing open
      - 15,366 (91,064 cells)
      - r14_eco1.rst
+   * - 48
+     - e8f8384 (on run 45's build)
+     - ``signoff run signoff/fsync_eco1.toml --release``, after the bench part and fault for E14
+     - +25.7 (sign-off, extracted)
+     - 0
+     - +9.8 (sign-off, extracted)
+     - 0
+     - 0; SIGNOFF PASS fsync_eco1, 32 checks, faults 5 of 5, nothing open
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst

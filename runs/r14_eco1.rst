@@ -353,3 +353,48 @@ Throughput, estimate latency             275.03 MS/s, 203      275.03 MS/s, 203
 The DRC deck ran on 124 of the die's 620 windows in each configuration, as
 the sign-off command draws them. Timing through the SRAMs, power and IR
 drop rest on the SRAMs' typical-only views and are estimates.
+
+The check rule's cover after the release (run 48)
+-------------------------------------------------
+
+Design review E14 settled the text of the check rule (lock when the hits
+are at least CHECK_COUNT), but no case lowered CHECK_COUNT while a channel
+was in check, so a rule that locks only when the hits equal the count
+passed the bench. A fourth ECO part, ``check_lower``, now follows
+``straight_lock`` in the run ``lost`` (commit e8f8384, after release 1.2).
+It restarts with CHECK_COUNT 4 and FLYWHEEL_COUNT 3, plays four frames on
+channel 0 and three on channel 1, and lowers CHECK_COUNT to 1 after
+channel 0's second pair and channel 1's first. The next pair of each
+channel then locks it, so the states run check, check, lock, lock and
+check, lock, lock. The fault ``check_equal`` (``==`` in place of ``>=``)
+is planted in ``signoff/fsync_eco1.toml``.
+
+The sign-off command's design, bench and faults checks ran on scratch
+copies of the working tree, four threads, with and without the new part.
+Without it, the fault passed the bench::
+
+    FAIL  faults       4 of 5 items passed, 97 s
+    check_equal fail no item of bench went from pass to fail
+
+With it, every fault was caught::
+
+    PASS  faults       5 of 5 items passed, 92 s
+    check_equal caught by bench:run/test=lost: BENCH FAIL lost: 5 errors, after: BENCH ERROR
+      109103.6 ns: edge 120027: channel 0 estimate 9 is 14145f7c1bdf (ch 0 state 1 bin 2 ...),
+      expected 24145f7c1bdf (ch 0 state 2 bin 2 ...)
+
+The layout does not change, so run 48 is ``signoff run
+signoff/fsync_eco1.toml --release`` at e8f8384 on run 45's build, after
+``make eco1-copy`` had applied the new patches to the copy (25 minutes, 8
+threads)::
+
+    PASS  gatesim      24 of 24 items passed, 1148 s
+    PASS  faults       5 of 5 items passed, 137 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fsync_eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal run 46's: throughput 275.03 MS/s, latency 203 cycles,
+29 of 30 mutants by the bench alone and 19 of 20 in control, setup
++25.7 ps and hold +9.8 ps. ``make signoff`` from a clean checkout was not
+run again at e8f8384, since only the bench's patches and the faults
+changed.

@@ -126,9 +126,13 @@ fsync_eco1: 31 passed`, with every own check passing on both layouts, the
 confinement check included, and `runs/signoff.csv` unchanged. On that
 build the release runs ended with `SIGNOFF PASS fsync_eco1: 32 passed`
 (run 46) and `SIGNOFF PASS fsync: 29 passed` (run 47), with nothing open
-(`runs/r14_eco1.rst`). The commits after 5f25d19 add the recorded rows and
-documents only. Runs 41 and 42, at commits f4b2bee and 4381fb4, had given
-the same figures.
+(`runs/r14_eco1.rst`). Release 1.2 is commit faaaf85, which adds the
+recorded rows and documents only. Runs 41 and 42, at commits f4b2bee and
+4381fb4, had given the same figures. Commit e8f8384, after the release,
+adds a bench part and a fault for design review E14 and leaves the layout
+as it is; run 48, `signoff run signoff/fsync_eco1.toml --release` at that
+commit on run 45's build, ended with `SIGNOFF PASS fsync_eco1: 32
+passed` and nothing open.
 
 Against release 1.1, release 1.2 moves no released cell, routes 572 nets
 again, keeps the worst setup and hold within 0.1 ps, grows six core scan
@@ -165,7 +169,8 @@ met by runs 45 to 47. The work that is done:
   and its review, the patches of the RTL, model, bench and cases, four
   wrong versions as faults (one register for all channels, a write on every
   declared pair, pilot B's magnitude, and the magnitude sent only while it
-  passes THR_LOCK), the latency bound of flywheel estimates that the bench
+  passes THR_LOCK) and a fifth for the check rule (design review E14), the
+  latency bound of flywheel estimates that the bench
   times, and the database script that copies the new
   cones into release 1.1's final database, places the new cells in the fill,
   stitches the new flops into six core chains, proves the placed patch equal
@@ -182,10 +187,9 @@ Nothing stands in `signoff/pending`. What is still open or unchecked:
 
 - The bench compares the estimate word only while `est_valid` is high, so a
   change of `est_data` in other cycles is seen only by the confinement
-  check (design review E9). No case lowers CHECK_COUNT while a channel is
-  in check (E14), which the RTL and the model were read for. Two flywheel
-  estimates of the `drift` run, whose samples do not arrive every 16
-  cycles, are not timed against the latency bound (E15).
+  check (design review E9). Two flywheel estimates of the `drift` run,
+  whose samples do not arrive every 16 cycles, are not timed against the
+  latency bound (E15).
 - The DRC deck ran on 124 of the die's 620 windows, as the sign-off
   command draws them; the other windows were not checked.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
@@ -231,8 +235,9 @@ another host; run 45, which builds ECO 1 as well, took 64).
   signoff/fsync_eco1.toml --release` (run 46) and `signoff run
   signoff/fsync.toml --release` (run 47), ended with `SIGNOFF PASS
   fsync_eco1: 32 passed` and `SIGNOFF PASS fsync: 29 passed`, with
-  nothing open (`runs/r14_eco1.rst`). The commits after 5f25d19 change
-  documents only. `make handoff` collects release 1.2's views in
+  nothing open (`runs/r14_eco1.rst`). The last commit of release 1.2 is
+  faaaf85; the commits after 5f25d19 up to it change documents only.
+  Commit e8f8384 and those after it come after the release (see Status). `make handoff` collects release 1.2's views in
   `build/handoff/1.2`, and `make handoff-1.1` still collects release
   1.1's in `build/handoff/1.1`; `make signoff` builds and signs off both.
 
