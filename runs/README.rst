@@ -503,3 +503,13 @@ are held within 2% of it.
      - 0; SIGNOFF PASS fsync_eco1, 32 checks, faults 5 of 5, nothing open
      - 15,419 (91,360 cells)
      - r14_eco1.rst
+   * - 49
+     - e8f8384 (on run 45's build)
+     - ``signoff run signoff/fsync_eco1.toml --only drc --seed N``, N = 2 to 7: six more draws of DRC windows on release 1.2's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0; each draw of 124 windows passed
+     - 15,419 (91,360 cells)
+     - r14_eco1.rst

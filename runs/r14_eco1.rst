@@ -398,3 +398,23 @@ Its figures equal run 46's: throughput 275.03 MS/s, latency 203 cycles,
 +25.7 ps and hold +9.8 ps. ``make signoff`` from a clean checkout was not
 run again at e8f8384, since only the bench's patches and the faults
 changed.
+
+More DRC windows on release 1.2's layout (run 49)
+-------------------------------------------------
+
+The DRC deck runs on 124 of the die's 620 windows of 10 um, which the
+sign-off command draws, and ``--seed`` draws others. Run 49 is six more
+draws on release 1.2's layout, ``signoff run signoff/fsync_eco1.toml
+--only drc --seed N`` for N = 2 to 7 at e8f8384 on run 45's build, each in
+its own output folder, up to three side by side. Every draw passed::
+
+    seed 2  PASS  drc  3 of 3 items passed, 703 s   93892 stock markers in 14 rules
+    seed 3  PASS  drc  3 of 3 items passed, 626 s   94081 stock markers in 15 rules
+    seed 4  PASS  drc  3 of 3 items passed, 647 s   94222 stock markers in 13 rules
+    seed 5  PASS  drc  3 of 3 items passed, 820 s   92413 stock markers in 14 rules
+    seed 6  PASS  drc  3 of 3 items passed, 817 s   92744 stock markers in 14 rules
+    seed 7  PASS  drc  3 of 3 items passed, 829 s   91844 stock markers in 14 rules
+
+The markers of the rules that stock blocks break too are not judged. How
+many windows the seven draws share was not counted, so the windows that no
+draw reached are not known. Release 1.1's layout got no extra draws.

@@ -190,8 +190,11 @@ Nothing stands in `signoff/pending`. What is still open or unchecked:
   check (design review E9). Two flywheel estimates of the `drift` run,
   whose samples do not arrive every 16 cycles, are not timed against the
   latency bound (E15).
-- The DRC deck ran on 124 of the die's 620 windows, as the sign-off
-  command draws them; the other windows were not checked.
+- The DRC deck ran on 124 of the die's 620 windows in each sign-off run,
+  as the sign-off command draws them. On release 1.2's layout, six more
+  draws (`--seed` 2 to 7, run 49) passed too; how many windows the draws
+  share was not counted, so some windows may never have been checked.
+  Release 1.1's layout got no extra draws.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
   views and the specification's macro power, so they are estimates.
 - The equivalence proof covers the functional mode only; scan is covered by
