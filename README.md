@@ -132,7 +132,9 @@ recorded rows and documents only. Runs 41 and 42, at commits f4b2bee and
 adds a bench part and a fault for design review E14 and leaves the layout
 as it is; run 48, `signoff run signoff/fsync_eco1.toml --release` at that
 commit on run 45's build, ended with `SIGNOFF PASS fsync_eco1: 32
-passed` and nothing open.
+passed` and nothing open, and run 49 drew six more sets of DRC windows on
+that layout at the same commit. The commits after e8f8384, up to the head
+of this checkout, add records and documents only.
 
 Against release 1.1, release 1.2 moves no released cell, routes 572 nets
 again, keeps the worst setup and hold within 0.1 ps, grows six core scan
