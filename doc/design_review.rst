@@ -294,8 +294,8 @@ change in function. Release 1.2 corrects the interface for each of them.
    * - E15
      - A flywheel estimate has no latency bound in the interface.
      - minor
-     - The interface bounds a flywheel estimate at 400 cycles after the
-       acceptance of sample N, while the samples arrive every 16 cycles.
+     - The interface bounds every estimate, a flywheel estimate included, at
+       400 cycles after the acceptance of sample N of its evaluation.
      - the ECO's bench times every flywheel estimate whose samples arrive
        so (35 of 37 in its runs, 104 to 129 cycles); a copy of the bench
        with a limit of 110 fails ``workload``

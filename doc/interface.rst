@@ -262,7 +262,7 @@ hypothesis, in these steps:
    signed 16-bit difference *d* = *n*\ :sub:`B` - *n*\ :sub:`A` lies in -32 to
    +32, and (*N* - *n*) mod 65,536 >= 2 for both entries, is declared. Both
    lists of the channel are then emptied and the hold-off starts with *L* the
-   larger of the two indices.
+   later of the two indices.
 3. Track. A declared pair has the frame start *f* = *n*\ :sub:`A` - 255 (mod
    65,536), the first sample of pilot A. The state changes as the next table
    gives, where *E* is the expected frame start and "in window" means that
@@ -353,12 +353,12 @@ power-up or after test mode.
 Only declared pairs give estimates of states 0 to 2; the search state
 appears in no estimate, because a pair always leaves search.
 
-For a declared pair, while the channel's samples arrive every 16 cycles,
-``est_valid`` is sampled high at most 400 cycles after the edge that accepted
-the later pilot's last sample (sample max(*n*\ :sub:`A`,
-*n*\ :sub:`B`)). A flywheel estimate is sampled high at most 400 cycles
-after the edge that accepted sample *N* of the evaluation that found the
-miss, under the same condition. At most one estimate leaves in a cycle,
+Every estimate is sampled high at most 400 cycles after the edge that
+accepted sample *N* of its evaluation, at any sample rate. While the
+channel's samples arrive every 16 cycles, a declared pair's estimate is also
+sampled high at most 400 cycles after the edge that accepted the later
+pilot's last sample, unless the threshold kept the pair from an earlier
+evaluation. At most one estimate leaves in a cycle,
 and a channel's estimates leave in the order of its evaluations. Estimates
 of different channels may leave in any order.
 
@@ -395,6 +395,7 @@ The ring port passes packets of 16-bit beats. A packet is a header beat
 followed at once by its data beats, with ``ring_in_valid`` high on every beat.
 A cycle with ``ring_in_valid`` low inside a packet ends it: the addressee
 discards an incomplete packet, and other nodes forward what they received.
+A template packet cut short is discarded and sets no flag.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -406,7 +407,8 @@ discards an incomplete packet, and other nodes forward what they received.
    * - 13:12
      - hop count
    * - 11:0
-     - register address, or the template word address in bits 7:0
+     - register address, or the template word address in bits 7:0, bits 11:8
+       ignored
 
 .. list-table:: Packets
    :header-rows: 1
@@ -432,14 +434,16 @@ count one lower. The node that receives a hop count of 0 is the addressee.
 A read response is forwarded unchanged whatever its hop count, and the
 addressee sends it with hop count 0.
 ``fsync`` holds one node. Each beat leaves two ring_clk cycles after it
-arrived, so the order and spacing of forwarded beats are kept. A packet
-addressed to this node and not forwarded leaves ``ring_out_valid`` low for
-its beats.
+arrived (a beat that this node samples at edge *k* is sampled by the next
+node at edge *k* + 2), so the order and spacing of forwarded beats are
+kept. A packet addressed to this node and not forwarded leaves
+``ring_out_valid`` low for its beats.
 
 Registers
 ~~~~~~~~~
 
 Reads of an address not listed return 0, and writes to it are ignored.
+Bits that a row does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +500,12 @@ Reads of an address not listed return 0, and writes to it are ignored.
      - 0
      - bit *c*: channel *c*'s stamp is valid
 
-Writing STATUS with a 1 in bit 2 or 3 clears that sticky bit. The STATUS
-values of bits 0, 1, 4 and 15:8 come from the core and are at most 1 us old.
+Writing STATUS with a 1 in bit 2 or 3 clears that sticky bit. A refusal
+sets TMPL_REFUSED within 200 ns of the end of the refused packet while the
+core is out of reset, and a loss sets TMPL_LOST when the lost packet ends. A
+write that clears the bit in the ring cycle in which a new refusal or loss
+sets it leaves it set. The STATUS values of bits 0, 1, 4 and 15:8, STAMP and
+STAMP_VALID come from the core and are at most 1 us old.
 Reading STAMP word 0 of a channel takes a copy of that channel's stamp, and
 words 1 to 3 read from the copy, so a 64-bit stamp read low word first is
 never torn.
@@ -510,8 +518,9 @@ and PILOT_SEL. Every write to one of them, even of an unchanged value, sends
 the whole set to the core. The core applies a set at once, so a group that is
 being evaluated when it arrives may use old or new values. A write of the
 same register during a transfer is sent with the next one, and the last value
-written always arrives. A transfer completes within 200 ns of the write while
-the core is out of reset.
+written arrives unless a ring reset keeps it from the core (see `Resets`_).
+A transfer completes within 200 ns of the write while the core is out of
+reset.
 
 The core's ``run`` alone decides whether a template write is taken (STATUS
 bit 0 shows it). A template write arrives at the core within 200 ns. One
@@ -534,7 +543,8 @@ the pin is first sampled low at rising edge *k*, the last beat accepted is at
 edge *k* + 2. If the pin is first sampled high at edge *k*, the first beat
 accepted is at edge *k* + 3. A pin that changes close to an edge may add one
 cycle. A port accepts nothing while its domain is in reset: sample beats and
-ring beats are then ignored, and the outputs of the domain are low.
+ring beats are then ignored, and the outputs of the domain are sampled low
+from edge *k* + 4.
 
 .. list-table::
    :header-rows: 1
@@ -550,20 +560,27 @@ ring beats are then ignored, and the outputs of the domain are low.
        again, which it does without a write within 1 us of the reset's end.
        A template write that the ring had started is completed after the
        reset, never lost or half written. The template memory keeps its
-       contents.
+       contents. Every stamp and its valid bit are cleared, and the station
+       time reads invalid until the first snapshot after the reset's end
+       (within 50 ns). If the ring is in reset when the core's reset ends,
+       the ring sends its values within 1 us of its own release. After a
+       ring reset during a core reset, the core runs on the ring's values.
    * - ring
      - Registers return to their defaults and sticky bits clear. The core keeps
        its configuration and runs on, so CTRL may then read 0 while STATUS
        bit 0 reads 1. A transfer that the ring had started still reaches the
        core with the values written before the reset. Register reset values
-       are never sent to the core by a ring reset. The ring port forwards
+       are never sent to the core by a ring reset. STAMP and STAMP_VALID read
+       0 until the core's next status, within 1 us. A ring reset that takes
+       effect within 200 ns of a configuration write may keep that write from
+       the core, which then keeps its earlier values. The ring port forwards
        nothing during the reset.
    * - time
      - Station time snapshots become invalid within 10 core cycles of the
        reset taking effect. Stamps recorded from then on are invalid until
        the first snapshot after the reset, which is valid. The core also
        treats the station time as invalid when no snapshot has arrived for 64
-       core cycles.
+       core cycles. time_clk may stop while time_rst_n is high.
 
 Order of meeting requests
 -------------------------
