@@ -190,6 +190,13 @@ class Case:
         self.end_edge = None
         self.end_edge_hint = None
 
+        # Rules that later runs opt into
+        # With template_first a template write pending at the end of a core reset lands
+        # before the configuration sent after it. With status_in_reset the core's STATUS
+        # bits fall to their reset values during a core reset.
+        self.template_first = False
+        self.status_in_reset = False
+
         # Beats that the bench makes itself instead of reading them (see prefix_samples)
         self.prefix = 0
 
@@ -444,7 +451,7 @@ class Builder:
             if low > 0:
                 core_cfg.add(low, low + 3, fm.Config())
                 run.add(low, low + 3, 0)
-                loaded.add(low, high + 3 + RESYNC_EDGES, 0)
+                loaded.add(low, low + 3 if case.status_in_reset else high + 3 + RESYNC_EDGES, 0)
 
         ring_reset_edges = [(self.ring_edge_to_core(lo), self.ring_edge_to_core(hi))
                             for lo, hi in self.ring_resets]
@@ -509,7 +516,12 @@ class Builder:
                     hi = op.land_by or end + CONFIG_EDGES
                     words[addr & 0xFF] = word
                     memory.add(end, hi, tuple(words))
-                    self.assert_run_zero(run, end, hi, op)
+                    resumed = [high + 2 for low, high in case.core_resets
+                               if low + 3 < end <= high + 2]
+                    if case.template_first and resumed:
+                        self.assert_run_zero_until(run, end, resumed[0])
+                    else:
+                        self.assert_run_zero(run, end, hi, op)
                 elif op.fate == "refused":
                     refused.add(end, end + 2 * CONFIG_EDGES + 200, 1)
                 elif op.fate == "lost":
@@ -541,6 +553,13 @@ class Builder:
     def assert_run_zero(self, run, lo, hi, op):
         if run.between(lo - 10, hi + 10) != 0:
             raise CaseError(f"{self.case.name}: template write at edge {lo} may meet run = 1")
+
+    def assert_run_zero_until(self, run, lo, last):
+        """A write that waits out a core reset goes ahead of the configuration sent after
+        it, so run only has to stay 0 until the last edge of the reset."""
+        if run.between(lo - 10, last) != 0:
+            raise CaseError(f"{self.case.name}: template write at edge {lo} may meet run = 1 "
+                            "before the core reset")
 
     # sample acceptance and channel epochs
 
@@ -792,6 +811,16 @@ class Builder:
             settle = (fm.SNAPSHOT_EDGES + fm.SYNC_CYCLES) * PERIOD
             t1 = time_edge_time(last + fm.SNAPSHOT_EDGES) + settle
             line.add(core_edge_after(t0), core_edge_after(t1) + 10, 1)
+
+        # the core drops its snapshot in reset and takes the next one after it
+        if case.status_in_reset:
+            if case.time_resets or case.time_stops:
+                raise CaseError(f"{case.name}: STATUS in core resets is modelled without "
+                                "time resets or stops")
+            again = math.ceil(fm.SNAPSHOT_NS / PERIOD) + fm.SYNC_CYCLES + 10
+            for low, high in case.core_resets:
+                line.add(low, low + 3 + fm.INVALID_WITHIN, 0)
+                line.add(high + 3, high + 3 + again, 1)
         return line
 
     # stamp reads after estimates
@@ -1774,6 +1803,356 @@ def case_long_run(book):
     return case
 
 
+# late stamps, and resets that meet ring transfers
+
+def epoch_of(builder, edge):
+    return sum(1 for low, _ in builder.case.core_resets if low + 3 <= edge)
+
+
+def epoch_estimates(builder, chan, epoch, words):
+    """Estimates of one channel's epoch, run again with words written into the memory."""
+    position = {index: k for k, index in enumerate(builder.channel_beats[chan])}
+    local = [position[index] for index in builder.epochs[chan][epoch]]
+    i, q = builder.samples[chan]
+    settings, _ = builder.settings_for(chan, epoch, 1)
+    for k, setting in enumerate(settings):
+        if setting is not None:
+            memory = setting.memory.copy()
+            for address, word in words.items():
+                memory.write(address, word)
+            settings[k] = fm.Setting(setting.cfg, memory)
+    return fm.run_channel(chan, i[local], q[local], settings).estimates
+
+
+def planted_peaks(frame, memory, pair):
+    """Magnitudes of pilots A and B at their last samples, for a frame alone and free of noise.
+
+    The samples are made as Builder.signals makes them, so that a threshold can be set
+    to a peak before the case is built. The frame's neighbours must not reach it.
+    """
+    first = frame.start - 40
+    count = 370
+    n = np.arange(first, first + count)
+    rotation = np.exp(1j * (2 * np.pi * frame.turns * n + frame.phase))
+    x = np.zeros(count, dtype=complex)
+    for send, offset, amp, pilot in ((frame.send_a, 0, frame.amp_a, frame.taps[0]),
+                                     (frame.send_b, frame.delay, frame.amp_b, frame.taps[1])):
+        lo = 40 + offset
+        if send:
+            x[lo:lo + fm.TAPS] += amp * pilot * rotation[lo:lo + fm.TAPS]
+    i = np.clip(np.round(x.real), -128, 127).astype(np.int64)
+    q = np.clip(np.round(x.imag), -128, 127).astype(np.int64)
+    found_a, found_b = fm.search_hypotheses(i, q, memory, pair)
+    return int(found_a.mag[40]), int(found_b.mag[40 + frame.delay])
+
+
+def replace_segment(taps, new_taps, segment):
+    part = slice(16 * segment, 16 * segment + 16)
+    for pilot in range(2):
+        taps[pilot][part] = new_taps[pilot][part]
+
+
+def check_new_word(builder, chan, start, address, old, none_old):
+    """The pair planted at start must give its estimate with the written word, and the
+    word it replaced must give no estimate (none_old) or another one."""
+    case = builder.case
+    beat_a = builder.channel_beats[chan][start + 255]
+    new = [r.estimate for r in builder.estimates[chan] if r.beat_a == beat_a]
+    if len(new) != 1:
+        raise CaseError(f"{case.name}: channel {chan} has no pair at {start + 255}")
+    epoch = epoch_of(builder, case.beats[beat_a][0])
+    kept = epoch_estimates(builder, chan, epoch, {address: old})
+    if (none_old and kept) or new[0].word in [e.word for e in kept]:
+        raise CaseError(f"{case.name}: channel {chan} pair at {start + 255} gives "
+                        f"{[str(e) for e in kept]} with the word replaced at {address:#04x}")
+
+
+def case_late_stamp(book):
+    case = Case("late_stamp", 1818, "stamps of pairs declared 1.6 to 5.1 us after pilot A's last "
+                "sample, channel 0 alone at one beat every 48 cycles, then every 16 with a "
+                "pause of 1,400 to 5,000 cycles after pilot A")
+    pair = 11
+    delay = 32
+    regs = config_regs(thr_search=1400, thr_lock=1400, sclf=0x0227,
+                       pilot_sel=pilot_sel([pair, 0, 0, 0]))
+    case.noise = 0.0
+    case.auto_stamps = True
+
+    # Pairs 300 samples apart. The first three come at a third of the full rate, the
+    # others at the full rate with a pause after pilot A's last sample.
+    starts = [8 + 300 * k for k in range(6)]
+    pauses = [0, 0, 0, 1400, 2100, 5000]
+    switch = starts[2] + 255 + delay + 12
+    last = starts[-1] + 255 + delay + 12
+    pause_after = {start + 255: pause for start, pause in zip(starts, pauses)}
+    edge = 100
+    for n in range(last + 1):
+        case.beats.append((edge, 0))
+        edge += (48 if n < switch else 16) + pause_after.get(n, 0)
+    setup(case, book, [pair], regs)
+    for k, start in enumerate(starts):
+        add_frame(case, book, 0, start, pair, delay, (0, 1, 7)[k % 3], level=9000)
+
+    def check(builder):
+        records = builder.estimates[0]
+        got = [r.estimate.count_a for r in records]
+        meant = [start + 255 for start in starts]
+        if got != meant:
+            raise CaseError(f"late_stamp: pairs at {got}, meant {meant}")
+        stamped = {op.extra for op in case.ops if op.kind == KIND_STAMP}
+        for record in records:
+            wait = record.edge_n - case.beats[record.beat_a][0]
+            if wait < 1600 or record.beat_a not in stamped:
+                raise CaseError(f"late_stamp: pair at {record.estimate.count_a} evaluated "
+                                f"{wait} cycles after pilot A, stamp read "
+                                f"{record.beat_a in stamped}")
+    case.intent += [check, expect_states(0, [1] * len(starts))]
+    return case
+
+
+def case_reset_template(book):
+    case = Case("reset_template", 2020, "template packets inside core resets, with run 1 before "
+                "them and once with run 0, then pairs on the new words")
+    pairs = [4, 8, 13, 15]
+    regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0222,
+                       pilot_sel=pilot_sel(pairs))
+    case.template_first = True
+    case.full_rate(100, 4 * 3000)
+    ready = setup(case, book, pairs, regs)
+    stored = {pair: [t.copy() for t in book.taps[pair]] for pair in pairs}
+    memory_words = {16 * pair + s: book.words[pair][s] for pair in pairs for s in range(16)}
+
+    # header 4 to 30 cycles after the pin falls, release 40 to 240 after the last beat
+    plans = [(4, 40, 1), (12, 240, 1), (30, 120, 1), (20, 80, 0), (8, 180, 1), (26, 60, 1)]
+    planned = []
+    checks = []
+    edge = ready + 400
+    for k, (lead, tail, run) in enumerate(plans):
+        chan = k % 4
+        pair = pairs[chan]
+        segment = (7 * k + 2) % 16
+        address = 16 * pair + segment
+        taps, words = book.variant(pair, 2000 + k)
+        case.write(edge, CTRL, run, note="run" if run else "stop")
+        case.write(edge + 40, STATUS, 0x000C)
+
+        # one template packet inside the core reset
+        sent = edge + 500
+        op = case.template(sent, address, words[segment], fate="taken", note="in the reset")
+        first_ring = ring_edge_driven_after(core_edge_time(sent))
+        low = core_edge_after(ring_edge_time(first_ring)) - lead
+        end = core_edge_after(ring_edge_time(first_ring + 8))
+        high = end + tail
+        case.core_reset(low, high)
+        op.land_by = high + 3 + TRANSFER_EDGES + 400
+        op.done_by = high + 3 + CONFIG_EDGES
+        planned.append((op, first_ring, low, high, lead, tail))
+        old = memory_words[address]
+        memory_words[address] = words[segment]
+        replace_segment(stored[pair], taps, segment)
+
+        # nothing refused or lost, and the configuration back
+        case.read(high + 2600, STATUS, note="nothing refused")
+        if not run:
+            case.write(high + 2700, CTRL, 1, note="run")
+
+        # a pair on the words now stored
+        start = first_sample_after(case, chan, high + 3) + 40
+        delay = 9 * k - 20
+        add_frame(case, book, chan, start, pair, delay, (3 * k + 1) % 8, level=8000,
+                  taps=tuple(t.copy() for t in stored[pair]))
+        checks.append((chan, start, address, old))
+        edge = edge_of_sample(case, chan, start + 255 + max(delay, 0)) + 800
+    case.beats = [b for b in case.beats if b[0] < edge]
+
+    def check(builder):
+        for op, first_ring, low, high, lead, tail in planned:
+            head = core_edge_after(ring_edge_time(op.first_ring))
+            end = core_edge_after(ring_edge_time(op.first_ring + 8))
+            if op.first_ring != first_ring or head - low != lead or high - end != tail:
+                raise CaseError(f"reset_template: packet at ring edge {op.first_ring} misses "
+                                f"the reset from {low} to {high}")
+        for chan, start, address, old in checks:
+            check_new_word(builder, chan, start, address, old, none_old=False)
+    case.intent.append(check)
+    return case
+
+
+def case_reset_status(book):
+    case = Case("reset_status", 2121, "STATUS (under mask ff13) and STAMP_VALID 1,400 cycles "
+                "into 2.5 us core resets at eight phases of the ring and time clocks and of the "
+                "time since the last release, after lock or with run alone")
+    pairs = [3, 6, 9, 12]
+    regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0221,
+                       pilot_sel=pilot_sel(pairs))
+    case.status_in_reset = True
+    case.full_rate(100, 4 * 4000)
+    ready = setup(case, book, pairs, regs)
+    hold = math.ceil(2500 / PERIOD)
+    resets = 8
+    locked_before = (0, 4)
+    before = []
+    in_reset = []
+    lows = []
+    after = ready + 600
+    for k in range(resets):
+        # lock all four channels, or wait for run and loaded alone
+        # The first pilots start before run is set, and only their ends must follow it.
+        if k in locked_before:
+            last_b = 0
+            for chan in range(4):
+                start = first_sample_after(case, chan, after) + 10 + 24 * chan
+                if k == 0:
+                    start -= 250
+                delay = 11 - 7 * chan + k
+                add_frame(case, book, chan, start, pairs[chan], delay, (chan + k) % 8,
+                          level=8000)
+                last_b = max(last_b, edge_of_sample(case, chan, start + 255 + max(delay, 0)))
+            edge = last_b + 2500
+        else:
+            edge = after + 2350 + (k * RESYNC_EDGES) // resets
+        before.append(case.read(edge, STATUS, note="before the reset"))
+
+        # pin low at one of the phases spread over a snapshot period
+        # The time since the last release is spread over 1 us as well, so that the resets
+        # also meet the core's status snapshots at different points.
+        target = 40.0 * k / resets
+        low = min(range(edge + 80, edge + 124),
+                  key=lambda e: abs((core_edge_time(e) - RING_FIRST - target + 20.0) % 40.0 - 20.0))
+        high = low + hold
+        case.core_reset(low, high)
+        lows.append(low)
+        in_reset.append((low, high, case.read(low + 1400, STATUS, 0x0000, 0xFF13,
+                                              note="core in reset")))
+        in_reset.append((low, high, case.read(low + 1400, STAMP_VALID, 0x0000, 0xFFFF,
+                                              note="core in reset")))
+        case.read(low + 2300, STATUS, note="core in reset")
+        after = high + 3
+    case.read(after + 2350, STATUS, note="after the last reset")
+    case.beats = [b for b in case.beats if b[0] < after + 2600]
+
+    def check(builder):
+        valid_line = builder.station_time_line()
+        for low, high, op in in_reset:
+            edge = builder.ring_edge_to_core(op.first_ring + 1)
+            value, mask = builder.status_value(edge, valid_line)
+            clear = low + 4 + RESYNC_EDGES + 20 <= edge < high
+            if not clear or mask & 0x13 != 0x13 or value & 0x13:
+                raise CaseError(f"reset_status: read at edge {edge} in the reset from {low} to "
+                                f"{high} is not clear of the status age ({value:04x}/{mask:04x})")
+        locked = [op for op in before if op.mask & 0xFF13 == 0xFF13 and op.data & 0xFF13 == 0xAA13]
+        running = [op for op in before if op.mask & 0x13 == 0x13 and op.data & 0x13 == 0x13]
+        if len(locked) != len(locked_before) or len(running) != len(before):
+            raise CaseError(f"reset_status: STATUS before the resets "
+                            f"{[(op.data, op.mask) for op in before]}")
+        phases = {round(((core_edge_time(low) - RING_FIRST) % 40.0) * resets / 40.0) % resets
+                  for low in lows}
+        if len(phases) != len(lows):
+            raise CaseError(f"reset_status: reset phases {sorted(phases)}")
+    case.intent.append(check)
+    return case
+
+
+def case_reset_both(book):
+    case = Case("reset_both", 2222, "a template packet in a core reset and a ring reset in the "
+                "same core reset, released in either order, then a pair at a threshold only the "
+                "new word reaches; STATUS 1.3 us after the later release masks the loaded bit")
+    pairs = [2, 5, 10, 14]
+    case.noise = 0.0
+    case.full_rate(100, 4 * 3000)
+
+    # configuration and pairs, with run 0
+    edge = 60
+    for addr, value in config_regs(pilot_sel=pilot_sel(pairs)).items():
+        case.write(edge, addr, value)
+    load_pairs(case, edge, book, pairs)
+    edge += math.ceil((10 + 2 * 5 + 9 * 16 * len(pairs)) * RING_PERIOD / PERIOD) + 300
+    stored = {pair: [t.copy() for t in book.taps[pair]] for pair in pairs}
+    memory_words = {16 * pair + s: book.words[pair][s] for pair in pairs for s in range(16)}
+
+    # Core cycles from the pin's fall to the header, from the packet's end to the ring
+    # reset, and of the ring reset, then which pin rises first and how much later the
+    # other one does. Where the core pin rises first, the last figure counts from the
+    # ring pin's fall.
+    plans = [(10, 100, 30, "ring", 1650), (35, 220, 160, "core", 90),
+             (60, 330, 190, "ring", 550), (22, 160, 100, "core", 50),
+             (48, 280, 90, "ring", 6)]
+    planned = []
+    checks = []
+    for k, (lead, gap, length, order, apart) in enumerate(plans):
+        chan = k % 4
+        pair = pairs[chan]
+        segment = (5 * k + 7) % 16
+        address = 16 * pair + segment
+        taps, words = book.variant(pair, 2200 + k)
+        case.write(edge, CTRL, 0, note="stop")
+        case.write(edge + 40, STATUS, 0x000C)
+
+        # template packet, then the ring reset, both inside the core reset
+        sent = edge + 500
+        op = case.template(sent, address, words[segment], fate="taken", note="in the core reset")
+        first_ring = ring_edge_driven_after(core_edge_time(sent))
+        low = core_edge_after(ring_edge_time(first_ring)) - lead
+        end = core_edge_after(ring_edge_time(first_ring + 8))
+        cycles = math.ceil(length * PERIOD / RING_PERIOD)
+        ring_op = case.ring_reset(end + gap, cycles, note="in the core reset")
+        ring_first = ring_edge_driven_after(core_edge_time(end + gap))
+        ring_low = core_edge_after(ring_edge_time(ring_first))
+        ring_high = core_edge_after(ring_edge_time(ring_first + cycles))
+        high = ring_high + apart if order == "ring" else ring_low + apart
+        release = max(high, ring_high)
+        case.core_reset(low, high)
+        op.land_by = release + 3 + TRANSFER_EDGES + 400
+        op.done_by = release + 3 + CONFIG_EDGES
+        planned.append((op, ring_op, first_ring, ring_first, low, high, order))
+        old = memory_words[address]
+        memory_words[address] = words[segment]
+        replace_segment(stored[pair], taps, segment)
+
+        # word kept, ring registers at their reset values
+        case.read(release + 1430, STATUS, note="nothing lost, ctrl at its reset value")
+        case.read(release + 2400, STATUS, note="configuration loaded")
+        case.read(release + 2400, THR_SEARCH, note="reset value")
+        case.read(release + 2400, PILOT_SEL, note="reset value")
+
+        # a pair whose pilot B reaches the threshold only on the new word
+        start = max(first_sample_after(case, chan, high + 3) + 20,
+                    first_sample_after(case, chan, release + 3500) - 215)
+        delay = 7 * k - 13
+        frame = add_frame(case, book, chan, start, pair, delay, (2 * k + 3) % 8, level=12000,
+                          level_b=6000, taps=tuple(t.copy() for t in stored[pair]))
+        memory = fm.TemplateMemory([memory_words.get(a, 0) for a in range(256)])
+        _, peak_b = planted_peaks(frame, memory, pair)
+        regs = config_regs(thr_search=peak_b // 4, thr_lock=peak_b // 4, sclf=0x0222,
+                           pilot_sel=pilot_sel(pairs))
+        for addr, value in regs.items():
+            case.write(release + 2600, addr, value)
+        case.write(release + 2600, CTRL, 1, note="run")
+        checks.append((chan, start, address, old))
+        edge = edge_of_sample(case, chan, start + 255 + max(delay, 0)) + 800
+    case.write(edge, CTRL, 0, note="stop")
+    case.beats = [b for b in case.beats if b[0] < edge + 400]
+
+    def check(builder):
+        for op, ring_op, first_ring, ring_first, low, high, order in planned:
+            head = core_edge_after(ring_edge_time(op.first_ring))
+            end = core_edge_after(ring_edge_time(op.first_ring + 8))
+            ring_low = core_edge_after(ring_edge_time(ring_op.first_ring))
+            cycles = ring_op.extra & 0xFFFF
+            ring_high = core_edge_after(ring_edge_time(ring_op.first_ring + cycles))
+            first = "ring" if ring_high < high else "core"
+            if (op.first_ring, ring_op.first_ring) != (first_ring, ring_first) or \
+                    not 10 <= head - low <= 60 or not 100 <= ring_low - end <= 350 or \
+                    not 30 <= ring_high - ring_low <= 200 or first != order or \
+                    abs(high - ring_high) > 1650 or high <= ring_low + 30:
+                raise CaseError(f"reset_both: core reset {low} to {high}, packet at ring edge "
+                                f"{op.first_ring}, ring reset from ring edge {ring_op.first_ring}")
+        for chan, start, address, old in checks:
+            check_new_word(builder, chan, start, address, old, none_old=True)
+    case.intent.append(check)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1781,6 +2160,10 @@ CASES = {
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "time_reset": case_time_reset,
+    "late_stamp": case_late_stamp,
+    "reset_template": case_reset_template,
+    "reset_status": case_reset_status,
+    "reset_both": case_reset_both,
     "templates": case_templates,
     "adjacent": case_adjacent,
     "expiry": case_expiry,
