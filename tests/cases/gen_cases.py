@@ -192,8 +192,9 @@ class Case:
 
         # Rules that later runs opt into
         # With template_first a template write pending at the end of a core reset lands
-        # before the configuration sent after it. With status_in_reset the core's STATUS
-        # bits fall to their reset values during a core reset.
+        # before the configuration sent after it, and a configuration write made during the
+        # reset waits for that configuration. With status_in_reset the core's STATUS bits
+        # fall to their reset values during a core reset.
         self.template_first = False
         self.status_in_reset = False
 
@@ -490,6 +491,8 @@ class Builder:
                 written = self.ring_edge_to_core(head + 1)
                 if addr in REG_DEFAULTS:
                     regs[addr] = op.data
+                    if self.held_in_core_reset(written):
+                        continue
                     cfg = fm.Config.from_registers(regs)
                     core_cfg.add(written, written + CONFIG_EDGES, cfg)
                     run.add(written, written + CONFIG_EDGES, cfg.run)
@@ -541,6 +544,24 @@ class Builder:
         self.lost = lost
         self.memory = memory
         self.ring_reset_edges = ring_reset_edges
+
+    def held_in_core_reset(self, written):
+        """With template_first a configuration write inside a core reset is not sent until
+        the reset ends, and the set sent after the reset carries it.
+
+        The ring follows the core's reset through a synchroniser, so a write soon after
+        the reset takes effect is refused as a case error rather than modelled.
+        """
+        case = self.case
+        if not case.template_first:
+            return False
+        for low, high in case.core_resets:
+            if low + 3 <= written <= high + 2:
+                if written < low + 3 + CONFIG_EDGES:
+                    raise CaseError(f"{case.name}: configuration write at edge {written} may "
+                                    f"start before the ring sees the core reset at {low}")
+                return True
+        return False
 
     def in_ring_reset(self, op):
         first = op.first_ring + (op.mask & 0xFF)
@@ -1912,22 +1933,29 @@ def case_late_stamp(book):
 
 def case_reset_template(book):
     case = Case("reset_template", 2020, "template packets inside core resets, with run 1 before "
-                "them and once with run 0, then pairs on the new words")
+                "them and once with run 0, twice after a configuration write in the same reset, "
+                "then pairs on the new words")
     pairs = [4, 8, 13, 15]
     regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0222,
                        pilot_sel=pilot_sel(pairs))
     case.template_first = True
-    case.full_rate(100, 4 * 3000)
+    case.full_rate(100, 4 * 4000)
     ready = setup(case, book, pairs, regs)
     stored = {pair: [t.copy() for t in book.taps[pair]] for pair in pairs}
     memory_words = {16 * pair + s: book.words[pair][s] for pair in pairs for s in range(16)}
 
     # header 4 to 30 cycles after the pin falls, release 40 to 240 after the last beat
-    plans = [(4, 40, 1), (12, 240, 1), (30, 120, 1), (20, 80, 0), (8, 180, 1), (26, 60, 1)]
+    # In the last two resets a configuration write of an unchanged value comes first. The
+    # header then follows the pin by some 270 cycles, so that the write lands well after
+    # the ring has seen the reset.
+    plans = [(4, 40, 1, None), (12, 240, 1, None), (30, 120, 1, None), (20, 80, 0, None),
+             (8, 180, 1, None), (26, 60, 1, None),
+             (270, 60, 1, (CTRL, 1)), (280, 140, 1, (THR_SEARCH, regs[THR_SEARCH]))]
     planned = []
+    rewrites = []
     checks = []
     edge = ready + 400
-    for k, (lead, tail, run) in enumerate(plans):
+    for k, (lead, tail, run, rewrite) in enumerate(plans):
         chan = k % 4
         pair = pairs[chan]
         segment = (7 * k + 2) % 16
@@ -1937,13 +1965,20 @@ def case_reset_template(book):
         case.write(edge + 40, STATUS, 0x000C)
 
         # one template packet inside the core reset
-        sent = edge + 500
+        sent = edge + max(500, lead + 300)
         op = case.template(sent, address, words[segment], fate="taken", note="in the reset")
         first_ring = ring_edge_driven_after(core_edge_time(sent))
         low = core_edge_after(ring_edge_time(first_ring)) - lead
         end = core_edge_after(ring_edge_time(first_ring + 8))
         high = end + tail
         case.core_reset(low, high)
+
+        # rewrite a register ahead of the packet
+        if rewrite:
+            addr, value = rewrite
+            config = case.write(low + 3 + CONFIG_EDGES, addr, value, note="in the reset")
+            rewrites.append((config, op, low))
+
         op.land_by = high + 3 + TRANSFER_EDGES + 400
         op.done_by = high + 3 + CONFIG_EDGES
         planned.append((op, first_ring, low, high, lead, tail))
@@ -1958,7 +1993,7 @@ def case_reset_template(book):
 
         # a pair on the words now stored
         start = first_sample_after(case, chan, high + 3) + 40
-        delay = 9 * k - 20
+        delay = (9 * k + 12) % 65 - 32
         add_frame(case, book, chan, start, pair, delay, (3 * k + 1) % 8, level=8000,
                   taps=tuple(t.copy() for t in stored[pair]))
         checks.append((chan, start, address, old))
@@ -1972,6 +2007,11 @@ def case_reset_template(book):
             if op.first_ring != first_ring or head - low != lead or high - end != tail:
                 raise CaseError(f"reset_template: packet at ring edge {op.first_ring} misses "
                                 f"the reset from {low} to {high}")
+        for config, op, low in rewrites:
+            written = builder.ring_edge_to_core(config.first_ring + 1)
+            if written < low + 3 + CONFIG_EDGES or config.next_ring > op.first_ring:
+                raise CaseError(f"reset_template: configuration write at edge {written} is not "
+                                f"between the reset at {low} and the packet")
         for chan, start, address, old in checks:
             check_new_word(builder, chan, start, address, old, none_old=False)
     case.intent.append(check)
