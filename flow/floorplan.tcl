@@ -28,6 +28,13 @@ if {abs($macro_area - $cfg::macro_area_expected) > 1.0} {
 set core_target [expr {($std_area + $macro_area) / $cfg::utilisation}]
 set height [expr {sqrt($core_target / $cfg::aspect)}]
 set width  [expr {$height * $cfg::aspect}]
+
+# Keep a frozen outline
+# A later netlist of the block keeps the core of its RTL freeze, given as
+# width and height in um, so the utilisation moves instead of the outline.
+if {[info exists ::env(FLOW_CORE_UM)]} {
+    lassign $::env(FLOW_CORE_UM) width height
+}
 # Snap up to rows and M5-aligned sites
 # Whole rows (0.27) and sites that fall on the M5 pitch (0.432) keep the
 # utilisation a little under the target, never over it.
