@@ -52,7 +52,7 @@ FORCE:
 FLOW_COMMON  := $(ROOT)/flow/setup.tcl $(ROOT)/flow/config.tcl $(FUNC_SDC)
 
 include $(ROOT)/tools/tools.mk
-include $(ROOT)/eco/1_flywheel_magnitude/eco1.mk
+include $(ROOT)/eco/2_resets_and_stamps/eco2.mk
 
 export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC CLOCK_PORTS MACROS FUNC_HOLD SCAN_OUTPUTS
 export FLOW_ROOT := $(ROOT)
@@ -212,13 +212,14 @@ check-reset-x: | check-rtl
 # valid flags lose their reset. est_valid would not do, because it is
 # recomputed every cycle from terms that are never unknown.
 RESET_BROKEN := $(BUILD)/broken/reset_x
+DELAY_LINE_SV = $(filter %/delay_line.sv,$(abspath $(RTL_FILES)))
 check-reset-x-broken: | check-rtl
 	@mkdir -p $(RESET_BROKEN)
-	sed "/^      slot_valid <= '0;$$/d" $(ROOT)/rtl/delay_line.sv > $(RESET_BROKEN)/delay_line.sv
-	@if cmp -s $(ROOT)/rtl/delay_line.sv $(RESET_BROKEN)/delay_line.sv; then \
+	sed "/^      slot_valid <= '0;$$/d" $(DELAY_LINE_SV) > $(RESET_BROKEN)/delay_line.sv
+	@if cmp -s $(DELAY_LINE_SV) $(RESET_BROKEN)/delay_line.sv; then \
 	  echo "check-reset-x-broken: FAIL, no reset of slot_valid to remove"; exit 1; fi
-	@diff $(ROOT)/rtl/delay_line.sv $(RESET_BROKEN)/delay_line.sv || true
-	@printf '%s\n' $(patsubst $(ROOT)/rtl/delay_line.sv,$(RESET_BROKEN)/delay_line.sv,$(RESET_FILES)) > $(RESET_BROKEN)/files.f
+	@diff $(DELAY_LINE_SV) $(RESET_BROKEN)/delay_line.sv || true
+	@printf '%s\n' $(patsubst $(DELAY_LINE_SV),$(RESET_BROKEN)/delay_line.sv,$(RESET_FILES)) > $(RESET_BROKEN)/files.f
 	@status=0; $(SIM_RUN) reset_x_tb $(RESET_BROKEN)/files.f $(RESET_BROKEN)/reset_x.log RESET || status=$$?; \
 	 if [ $$status -ne 1 ]; then echo "check-reset-x-broken: FAIL, the reset check did not reject the broken copy (exit $$status)"; exit 1; fi
 	@echo "check-reset-x-broken: PASS, the reset check rejects the broken copy"
@@ -231,7 +232,8 @@ check-reset-x-broken: | check-rtl
 .PHONY: long-run long-run-broken
 LONG_DIR     := $(ROOT)/build/long_run
 LONG_JOBS    ?= 4
-LONG_FILES   := $(SRAM_MODELS) $(ROOT)/tests/cells/ICGx2_ASAP7_75t_L.sv $(abspath $(RTL_FILES)) $(ROOT)/tb/fsync_tb.sv
+BENCH_TB     ?= $(ROOT)/tb/fsync_tb.sv
+LONG_FILES   := $(SRAM_MODELS) $(ROOT)/tests/cells/ICGx2_ASAP7_75t_L.sv $(abspath $(RTL_FILES)) $(BENCH_TB)
 
 # Usage: $(call long_run,FOLDER,FILES) builds the bench in FOLDER and runs the
 # case, with exit 0 on a pass, 1 on a fail and 2 when the bench does not build.
@@ -252,13 +254,14 @@ long-run: | check-rtl
 # The run must fail on a bad design: a copy of the history tile whose wrapped
 # flag never rises. The pairs just after the wrap are then not found.
 LONG_BROKEN  := $(LONG_DIR)/broken
+HISTORY_TILE_SV = $(filter %/history_tile.sv,$(abspath $(RTL_FILES)))
 long-run-broken: | check-rtl
 	@mkdir -p $(LONG_BROKEN)
-	sed "s/^        wrapped <= 1'b1;$$/        wrapped <= 1'b0;/" $(ROOT)/rtl/history_tile.sv > $(LONG_BROKEN)/history_tile.sv
-	@if cmp -s $(ROOT)/rtl/history_tile.sv $(LONG_BROKEN)/history_tile.sv; then \
+	sed "s/^        wrapped <= 1'b1;$$/        wrapped <= 1'b0;/" $(HISTORY_TILE_SV) > $(LONG_BROKEN)/history_tile.sv
+	@if cmp -s $(HISTORY_TILE_SV) $(LONG_BROKEN)/history_tile.sv; then \
 	  echo "long-run-broken: FAIL, no wrapped flag to hold at 0"; exit 1; fi
-	@diff $(ROOT)/rtl/history_tile.sv $(LONG_BROKEN)/history_tile.sv || true
-	@status=0; $(call long_run,$(LONG_BROKEN),$(patsubst $(ROOT)/rtl/history_tile.sv,$(LONG_BROKEN)/history_tile.sv,$(LONG_FILES))) \
+	@diff $(HISTORY_TILE_SV) $(LONG_BROKEN)/history_tile.sv || true
+	@status=0; $(call long_run,$(LONG_BROKEN),$(patsubst $(HISTORY_TILE_SV),$(LONG_BROKEN)/history_tile.sv,$(LONG_FILES))) \
 	  || status=$$?; \
 	 if [ $$status -ne 1 ]; then echo "long-run-broken: FAIL, the long run did not reject the broken copy (exit $$status)"; exit 1; fi
 	@echo "long-run-broken: PASS, the long run rejects the broken copy"
@@ -345,8 +348,9 @@ HANDOFF_VIEWS  = $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $
                  $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc \
                  $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) $(CHECK_DIR)/check_schedule.log \
                  $(CHECK_DIR)/schedule_achieved.csv
-# Release 1.2 is ECO 1 on this layout: `make handoff` collects its views
-# (eco/1_flywheel_magnitude/eco1.mk), and release 1.1's own stay buildable.
+# Release 1.3 is ECO 2's copy laid out by these stages: `make handoff`
+# collects its views (eco/2_resets_and_stamps/eco2.mk), and release 1.1's
+# own stay buildable.
 handoff-1.1: collect-handoff
 collect-handoff: $(FINAL_GDS) views check-schedule
 	@rm -rf $(HANDOFF_DIR)
@@ -422,24 +426,23 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,floorplan macros pins pdn scan place cts route final views checks \
 	  broken equiv cell_models scan_shift scan_shift_final reset_x stamps) $(HANDOFF_DIR)
 
-# Sign-off of the level
+# Sign-off of release 1.1
 # The sign-off command judges the final layout first. The project's own
 # checks follow, every one of them even when one fails, and each is run once
 # on a bad input as well. The reports of power by group, port margins, hold
-# correlation and the scan hops come last. Release 1.1 goes first, then ECO 1
-# on its database. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff own-checks
+# correlation and the scan hops come last. `make signoff` signs off release
+# 1.3 instead (eco/2_resets_and_stamps/eco2.mk).
+.PHONY: signoff-1.1 own-checks
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
                 check-floorplan-broken check-scan-broken check-reset-x-broken \
                 check-clock-broken check-schedule-broken check-cells-broken
-signoff: handoff-1.1
+signoff-1.1: handoff-1.1
 	@status=0; \
 	 signoff run signoff/fsync.toml --out $(ROOT)/build/signoff/fsync -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory -k own-checks || status=1; \
 	 $(MAKE) --no-print-directory -k power-groups port-margins hold-correlation shift-hops || status=1; \
-	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	 if [ $$status -ne 0 ]; then echo "signoff: the level is not signed off, see the lines above"; fi; \
+	 if [ $$status -ne 0 ]; then echo "signoff-1.1: release 1.1 is not signed off, see the lines above"; fi; \
 	 exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -504,18 +507,13 @@ shift-hops: $(FINAL_ODB)
 	HOPS_OUT=$(CHECK_DIR)/shift_hops.csv $(PNR_RUN) $(ROOT)/scripts/shift_hops.tcl 2>&1 | tee $(CHECK_DIR)/shift_hops.log
 
 # Tests of continuous integration
+# test-function and test-early run on release 1.3 (eco/2_resets_and_stamps/eco2.mk).
 SIGNOFF_OUT  := $(ROOT)/build/signoff
-.PHONY: test test-model test-function test-early picture
+.PHONY: test test-model picture
 
-TEST_STEPS   := test-model test-function test-eco1 place check-floorplan check-floorplan-broken equivalence check-scan check-reset-x test-early
+TEST_STEPS   := test-model test-function eco2-cases test-early
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 test-model:
 	python3 $(ROOT)/model/test_model.py
-
-test-function:
-	signoff run signoff/fsync.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
-
-test-early: $(EARLY_DEF)
-	signoff run signoff/fsync.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)

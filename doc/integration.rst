@@ -501,7 +501,11 @@ Sequence the resets as follows:
 
 1. Start core_clk, ring_clk and time_clk, with ``test_mode`` and ``scan_en``
    low and scan_clk low.
-2. Pull all three reset pins low and release them.
+2. Pull all three reset pins low and release them. A ring reset keeps a
+   template write that waits for a core in reset, so a ring that leaves
+   reset before the core after power-up may send one template write of
+   undefined contents. The template memory is undefined after power-up
+   until step 3 loads it.
 3. Wait for STATUS bit 1 (configuration loaded). The template memory is not
    cleared by any reset, so load the templates with ``run`` at 0 before you
    set it.

@@ -565,16 +565,22 @@ from edge *k* + 4.
        (within 50 ns). If the ring is in reset when the core's reset ends,
        the ring sends its values within 1 us of its own release. After a
        ring reset during a core reset, the core runs on the ring's values.
+       From 1 us into the reset until the core's first status after it,
+       STATUS, STAMP and STAMP_VALID read the core's reset state.
    * - ring
      - Registers return to their defaults and sticky bits clear. The core keeps
        its configuration and runs on, so CTRL may then read 0 while STATUS
        bit 0 reads 1. A transfer that the ring had started still reaches the
        core with the values written before the reset. Register reset values
-       are never sent to the core by a ring reset. STAMP and STAMP_VALID read
-       0 until the core's next status, within 1 us. A ring reset that takes
-       effect within 200 ns of a configuration write may keep that write from
-       the core, which then keeps its earlier values. The ring port forwards
-       nothing during the reset.
+       are never sent to the core by a ring reset, and a template write that
+       waits for a core in reset is kept and sent after both resets. After
+       power-up, a ring that leaves reset before the core may so send one
+       template write of undefined contents, into a memory whose contents
+       are undefined until the templates are loaded. STAMP and STAMP_VALID
+       read 0 until the core's next status, within 1 us. A ring reset that
+       takes effect within 200 ns of a configuration write may keep that
+       write from the core, which then keeps its earlier values. The ring
+       port forwards nothing during the reset.
    * - time
      - Station time snapshots become invalid within 10 core cycles of the
        reset taking effect. Stamps recorded from then on are invalid until
@@ -618,4 +624,6 @@ None of these is visible at the ports except through the rules above.
        equal magnitudes keep their order of arrival and indices increase
    * - ring to core transfers
      - configuration against template write
-     - a pending template write goes first; configuration follows
+     - a pending template write goes first; configuration follows. No
+       configuration transfer starts while the core is in reset, so a
+       template write staged during a core reset reaches the core first

@@ -201,7 +201,8 @@ Units and pipeline
    * - stamp store
      - ``stamp_store``
      - core
-     - the snapshot tag of each recent sample and the stamp of each channel
+     - the station time of each channel's last 16 samples, the stamps of the
+       pilot A list entries and the stamp of each channel
    * - delay line
      - ``delay_line``
      - core
@@ -296,6 +297,25 @@ one list can arrive in consecutive cycles, so this loop cannot be pipelined.
 The peak-list registers are clocked late by the skew schedule to give the
 compare more of the cycle.
 
+Stamps
+~~~~~~
+
+Each accepted beat stores the newest snapshot that the core held in the
+cycle in which it was accepted, with its valid bit, in place *n* mod 16 of
+its channel. A pilot A candidate takes the stored stamp of its last sample
+as it enters its list, and the stamp then moves with the entry: the stamp
+store repeats every insertion and every closed hole of the four pilot A
+lists one cycle after the list. A declared pair latches the stamp of the
+entry that the estimator paired, so the stamp does not depend on how long
+after the acceptance the pair is declared.
+
+A candidate enters its list at most 11 samples of its channel after its last
+sample: three more samples complete its group, and from the acceptance of
+the group's last sample to the list the table below gives about 140 cycles,
+in which at most eight more samples arrive. The 16 places are therefore
+never written again before they are read. An assertion checks this in every
+bench run, where the largest distance seen is 10 samples.
+
 Latency
 ~~~~~~~
 
@@ -356,6 +376,10 @@ freq_search out    cand_valid                       1        once a hypothesis, 
 estimator out      est_valid, est_data              1, 48    the east port, registered
                    states                           8        channel c's state at bits 2c+1:2c
                    rec_valid, rec_chan, rec_index   1,2,6    record the stamp of pilot A's last sample
+peak_list out      move_insert, move_close          4, 4     a pilot A list inserted or closed a hole, a cycle late
+                   move_stays, move_hole            4x4,4x3  the list's compare and hole flags of that cycle
+                   move_chan, move_index            2, 6     the inserted candidate
+estimator out      rec_entry                        2        the pilot A list entry of the recorded pair
 stamp_store out    stamp_value, stamp_ok            4x64,4   each channel's latest stamp
 time_sync out      snap_new, snap_value, snap_ok    1,64,1   a new snapshot (core clock); current validity
 core_config out    run, frame_len, thr_search       1,16,16
@@ -384,6 +408,7 @@ sts_req        1      core    a status snapshot is pending
 sts_payload    271    core    [0] run, [1] configuration loaded, [2] station time valid,
                               [10:3] states, [14:11] stamp valid, [270:15] four stamps, channel 0 lowest
 sts_ack        1      ring    the ring has taken the snapshot
+core_in_reset  1      core    the core is in reset (a level, through one sync_cell)
 =============  =====  ======  ===================================================
 
 Configuration data in cfg_payload: bit 0 ``run``, bits 31:16 FRAME_LEN, 47:32
@@ -392,20 +417,42 @@ THR_SEARCH, 63:48 THR_LOCK, 79:64 SCLF, 95:80 PILOT_SEL.
 A sender loads its payload register only while request and acknowledge are
 both low, one cycle of its clock before it raises the request, and holds it
 until it sees the acknowledge. Its reset lowers the request and leaves the
-payload as it is, so a receiver never takes a payload that is changing or
-that holds reset values. The receiver takes the payload when its
-synchronised request is high and its acknowledge low, then raises the
-acknowledge, and lowers it when the request has fallen. A transfer is done
-when the sender has seen the acknowledge rise and fall. While the core is in
-reset its acknowledge is low, so a pending template write waits and is taken
-after the reset.
+payload as it is. The receiver takes the payload when its synchronised
+request is high and its acknowledge low, then raises the acknowledge, and
+lowers it when the request has fallen. A transfer is done when the sender
+has seen the acknowledge rise and fall. While the core is in reset its
+acknowledge is low, so a pending template write waits and is taken after the
+reset.
+
+A core reset can drop sts_req before the ring has taken the payload, and the
+ring's synchroniser still shows the request for up to three ring cycles
+(24 ns). The core therefore loads no status payload while it is in reset
+and for 64 core cycles (58 ns) after the reset, and the ring never takes a
+payload that is changing. The core's reset level crosses to the ring
+through a ``sync_cell`` of its own. While the ring sees it, the ring takes
+no status and its STATUS, STAMP and STAMP_VALID read the core's reset state
+(``run`` 0, configuration not loaded, station time invalid, every channel in
+search, every stamp 0 and invalid), and it starts no configuration
+transfer, so a template write staged during the reset goes first when the
+reset ends. The core's first status after the reset has the
+configuration-loaded bit clear, and the ring then sends the configuration.
+
+A ring reset clears the ring's transfer, except a template transfer that
+waits for a core in reset: the core has not taken that one, so the ring
+keeps it and sends it when the core's reset ends. The state is kept only
+while the request is high and the payload's template bit agrees, because
+at power-up both resets are low together and the rule would keep whatever
+state the ring powered up with. A ring that leaves reset before the core
+can then send one template write of undefined contents, never a
+configuration and never a request that no acknowledge answers. The
+template memory is undefined after power-up until the templates are
+loaded, so the write changes nothing that is defined.
 
 Each receiver takes the payload at most four of its own cycles after the
 request rose, and the payload cannot change until the acknowledge has
-crossed back, so the payload paths are bounded by set_max_delay and need no
-synchroniser of their own. After a core reset the core raises sts_req with
-the configuration-loaded bit clear, and the ring then sends the
-configuration.
+crossed back or, after a dropped request, until the 58 ns have passed, so
+the payload paths are bounded by set_max_delay and need no synchroniser of
+their own.
 
 Station time crosses as a held 64-bit snapshot with a valid bit and a toggle.
 The time side loads the snapshot from ``time_in_value`` and flips the toggle
