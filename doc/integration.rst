@@ -489,7 +489,8 @@ rises. The interface description (Resets) gives the exact cycles.
        nothing during the reset.
    * - ``time_rst_n``
      - Station time snapshots turn invalid within 10 core cycles, and stamps
-       stay invalid until the first snapshot after the reset.
+       of samples accepted from then on stay invalid until the first snapshot
+       after the reset.
 
 A pin that is low across one rising edge of its clock resets the domain for
 at least one cycle. Because the pin is asynchronous, hold it low for at least
@@ -502,10 +503,9 @@ Sequence the resets as follows:
 1. Start core_clk, ring_clk and time_clk, with ``test_mode`` and ``scan_en``
    low and scan_clk low.
 2. Pull all three reset pins low and release them. A ring reset keeps a
-   template write that waits for a core in reset, so a ring that leaves
-   reset before the core after power-up may send one template write of
-   undefined contents. The template memory is undefined after power-up
-   until step 3 loads it.
+   template write that waits for a core in reset, so after power-up the
+   ring may send one template write of undefined contents. The template
+   memory is undefined after power-up until step 3 loads it.
 3. Wait for STATUS bit 1 (configuration loaded). The template memory is not
    cleared by any reset, so load the templates with ``run`` at 0 before you
    set it.

@@ -572,19 +572,19 @@ from edge *k* + 4.
        its configuration and runs on, so CTRL may then read 0 while STATUS
        bit 0 reads 1. A transfer that the ring had started still reaches the
        core with the values written before the reset. Register reset values
-       are never sent to the core by a ring reset, and a template write that
-       waits for a core in reset is kept and sent after both resets. After
-       power-up, a ring that leaves reset before the core may so send one
-       template write of undefined contents, into a memory whose contents
-       are undefined until the templates are loaded. STAMP and STAMP_VALID
+       are never sent to the core by a ring reset, and a template write
+       whose transfer waits for a core in reset is kept and sent after both
+       resets. After power-up the ring may so send one template write of
+       undefined contents, into a memory whose contents are undefined until
+       the templates are loaded. STAMP and STAMP_VALID
        read 0 until the core's next status, within 1 us. A ring reset that
        takes effect within 200 ns of a configuration write may keep that
        write from the core, which then keeps its earlier values. The ring
        port forwards nothing during the reset.
    * - time
      - Station time snapshots become invalid within 10 core cycles of the
-       reset taking effect. Stamps recorded from then on are invalid until
-       the first snapshot after the reset, which is valid. The core also
+       reset taking effect. Stamps of samples accepted from then on are
+       invalid until the first snapshot after the reset, which is valid. The core also
        treats the station time as invalid when no snapshot has arrived for 64
        core cycles. time_clk may stop while time_rst_n is high.
 
@@ -625,5 +625,10 @@ None of these is visible at the ports except through the rules above.
    * - ring to core transfers
      - configuration against template write
      - a pending template write goes first; configuration follows. No
-       configuration transfer starts while the core is in reset, so a
-       template write staged during a core reset reaches the core first
+       configuration transfer starts while the ring sees the core in reset,
+       so a template write staged during a core reset reaches the core
+       first. The ring sees the reset up to 24 ns after it takes effect. A
+       configuration transfer that starts in that time is taken first when
+       the reset ends, so a template write staged behind it meets the new
+       ``run`` and is refused if that is 1, or is lost without a flag if a
+       ring reset comes before the core's reset ends

@@ -442,9 +442,9 @@ waits for a core in reset: the core has not taken that one, so the ring
 keeps it and sends it when the core's reset ends. The state is kept only
 while the request is high and the payload's template bit agrees, because
 at power-up both resets are low together and the rule would keep whatever
-state the ring powered up with. A ring that leaves reset before the core
-can then send one template write of undefined contents, never a
-configuration and never a request that no acknowledge answers. The
+state the ring powered up with. The ring can then send one template write
+of undefined contents after power-up, whichever reset ends first, but
+never a configuration and never a request that no acknowledge answers. The
 template memory is undefined after power-up until the templates are
 loaded, so the write changes nothing that is defined.
 

@@ -312,6 +312,15 @@
  
    // Pack SCLF for reads and transfers
    assign sclf = {4'd0, slip, 1'b0, flywheel_count, 1'b0, check_count};
+@@ -139,7 +142,7 @@
+   assign stamp_low_read = reg_rd && reg_addr[11:4] == 8'h01 && reg_addr[1:0] == 2'd0;
+ 
+   always_ff @(posedge clk) begin
+-    if (rst) begin
++    if (rst || core_held) begin
+       for (int chan = 0; chan < 4; chan++) begin
+         stamp_copy[chan] <= '0;
+       end
 @@ -148,6 +151,13 @@
      end
    end
@@ -463,7 +472,7 @@
    end
  
 +  // Keep the stamps of each channel's last 16 samples
-+  // A candidate enters its list at most 12 samples of its channel after its
++  // A candidate enters its list at most 11 samples of its channel after its
 +  // last sample, so 16 places are enough at any sample rate.
    for (genvar c = 0; c < 4; c++) begin : g_chan
 -    for (genvar e = 0; e < 64; e++) begin : g_entry
