@@ -2019,9 +2019,10 @@ def case_reset_template(book):
 
 
 def case_reset_status(book):
-    case = Case("reset_status", 2121, "STATUS (under mask ff13) and STAMP_VALID 1,400 cycles "
-                "into 2.5 us core resets at eight phases of the ring and time clocks and of the "
-                "time since the last release, after lock or with run alone")
+    case = Case("reset_status", 2121, "STATUS (under mask ff13), STAMP_VALID and STAMP 1,400 "
+                "cycles into 2.5 us core resets at eight phases of the ring and time clocks and "
+                "of the time since the last release, after lock or with run alone, with stamp "
+                "copies taken before two of them")
     pairs = [3, 6, 9, 12]
     regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0221,
                        pilot_sel=pilot_sel(pairs))
@@ -2031,7 +2032,15 @@ def case_reset_status(book):
     hold = math.ceil(2500 / PERIOD)
     resets = 8
     locked_before = (0, 4)
+
+    # stamps read around the resets
+    # A channel in copied has STAMP word 0 read just before the reset and words 1 to 3
+    # inside it, so the copy must be cleared by the reset. A channel in fresh has all
+    # four words read inside the reset in the usual order.
+    copied = {0: 1, 4: 2}
+    fresh = {1: 1, 4: 3}
     before = []
+    copies = []
     in_reset = []
     lows = []
     after = ready + 600
@@ -2051,6 +2060,13 @@ def case_reset_status(book):
             edge = last_b + 2500
         else:
             edge = after + 2350 + (k * RESYNC_EDGES) // resets
+
+        # take the stamp copy while the stamp is valid
+        if k in copied:
+            chan = copied[k]
+            case.read(edge - 150, STAMP_VALID, 1 << chan, 1 << chan, note="before the reset")
+            copies.append(case.read(edge - 150, STAMP_BASE + 4 * chan, 0x0000, 0x0000,
+                                    note="stamp copy before the reset"))
         before.append(case.read(edge, STATUS, note="before the reset"))
 
         # pin low at one of the phases spread over a snapshot period
@@ -2066,6 +2082,16 @@ def case_reset_status(book):
                                               note="core in reset")))
         in_reset.append((low, high, case.read(low + 1400, STAMP_VALID, 0x0000, 0xFFFF,
                                               note="core in reset")))
+
+        # read the stamp words in the reset after the reads above
+        words = []
+        if k in copied:
+            words += [STAMP_BASE + 4 * copied[k] + w for w in (1, 2, 3)]
+        if k in fresh:
+            words += [STAMP_BASE + 4 * fresh[k] + w for w in range(4)]
+        for addr in words:
+            in_reset.append((low, high, case.read(low + 1400, addr, 0x0000, 0xFFFF,
+                                                  note="core in reset")))
         case.read(low + 2300, STATUS, note="core in reset")
         after = high + 3
     case.read(after + 2350, STATUS, note="after the last reset")
@@ -2080,6 +2106,10 @@ def case_reset_status(book):
             if not clear or mask & 0x13 != 0x13 or value & 0x13:
                 raise CaseError(f"reset_status: read at edge {edge} in the reset from {low} to "
                                 f"{high} is not clear of the status age ({value:04x}/{mask:04x})")
+        for low, op in zip([lows[k] for k in copied], copies):
+            if builder.ring_edge_to_core(op.next_ring) >= low:
+                raise CaseError(f"reset_status: stamp copy read up to ring edge {op.next_ring} "
+                                f"meets the reset at edge {low}")
         locked = [op for op in before if op.mask & 0xFF13 == 0xFF13 and op.data & 0xFF13 == 0xAA13]
         running = [op for op in before if op.mask & 0x13 == 0x13 and op.data & 0x13 == 0x13]
         if len(locked) != len(locked_before) or len(running) != len(before):
