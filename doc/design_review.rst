@@ -316,3 +316,75 @@ change in function. Release 1.2 corrects the interface for each of them.
      - editorial
      - The Estimates section's flywheel paragraph follows the table.
      - none
+
+ECO 2, stamps and transfers across resets
+-----------------------------------------
+
+The change of release 1.3 was reviewed by working cases through its RTL and
+the specification's and interface's new text: stamps at the full rate and
+after long pauses, the 16-place bound at any sample rate, list moves that
+meet, the estimator's entry against later list moves, resets of each
+domain alone and together in either order, short resets that a
+synchroniser misses, transfers in the first ring cycles after a reset, and
+power-up from random register contents. The stamp path and the status
+handshake held in every case. Rows F1 to F5 are what the review found; the
+gatesim run of the first sign-off found F6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A CTRL write reaches the ring just before a core reset, and the ring
+       starts the configuration transfer before it sees the reset (up to
+       24 ns). A template packet staged during the reset waits behind it,
+       the core takes the configuration first at the reset's end and
+       refuses the word; with a ring reset meanwhile the word is lost
+       without a flag.
+     - minor
+     - None in the RTL: withdrawing an unanswered request could change a
+       payload that a just-released core is taking. The interface states
+       the window and its outcome.
+     - none (text); run ``reset_template`` covers a write that the ring sees
+       during the reset
+   * - F2
+     - At power-up from random contents, either reset order, the ring can
+       keep a template transfer and send it.
+     - editorial
+     - The interface and the specification say that one template write of
+       undefined contents may follow power-up in either order.
+     - none (text)
+   * - F3
+     - STAMP word 0 read before a core reset, word 1 read 1 us into it: the
+       copy from before the reset is returned.
+     - minor
+     - The copy is cleared while the ring sees the core in reset.
+     - run ``reset_status`` (STAMP words 1 to 3 in a reset)
+   * - F4
+     - The stamp store's comment gave 12 samples as the bound, the
+       specification 11.
+     - editorial
+     - The comment gives 11.
+     - none
+   * - F5
+     - Pilot A's last sample accepted before a time reset, the pair declared
+       after it: the interface said stamps recorded after the reset are
+       invalid, but the stamp is valid, as its definition says.
+     - editorial
+     - The time row speaks of stamps of samples accepted after the reset.
+     - none (text); run ``time_reset`` checks stamps against acceptance
+   * - F6
+     - Power-up from random contents in gate simulation, ring released
+       first: the ring reset kept a random WAIT_ACK state whose payload was
+       a configuration, and the core took ``run`` = 1 (STATUS 0x0013 at
+       273 ns).
+     - serious
+     - A ring reset keeps the transfer only while the request is high and
+       the payload's template bit is set, so power-up can at worst send one
+       template write.
+     - sign-off gatesim from random and all-ones starts (run 53)

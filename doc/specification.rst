@@ -784,51 +784,53 @@ release 1.1 put 18 zeros. Of release 1.1's registers only
 ``u_estimator.est_data[17:0]`` change their next state, and only in a cycle
 that loads a flywheel estimate; the 72 registers are new.
 
-Why an ECO. Release 1.1 is signed off; the change is made as a taped-out
-block's owner makes a late change of function: on release 1.1's routed
-database, with the released RTL, scripts, constraints and database left as
-they are. It is made before tape-out, so every layer may change and no
-spare cells are needed.
+Release 1.2 made this change on release 1.1's routed database, with the
+patches and the database script of ``eco/1_flywheel_magnitude/``
+(``make eco1`` at commit faaaf85, ``runs/r14_eco1.rst``). Release 1.3 keeps
+the change and lays it out anew with ECO 2, so the database script is no
+longer run; the patches of the RTL, the model, the bench and the cases are
+applied to ECO 2's copy.
 
-Where it lives. ``eco/1_flywheel_magnitude/`` holds the patch of the RTL,
-the patch of the reference model, the patches of the testbench and its
-cases, the faults that the bench must catch, and the database script.
-``make eco1`` copies the released sources to ``build/eco1/``, applies the
-patches there, synthesises the copy with the release's settings, and runs
-the script on release 1.1's final database. The released files are never
-patched in place, so ``make`` still rebuilds release 1.1 and its figures.
-``signoff/fsync_eco1.toml`` (name ``fsync_eco1``) signs the ECO off; it
-includes the locked ``signoff/fsync_eco1.limits.toml``, which holds the
-block's limits by including ``signoff/fsync.limits.toml``.
+ECO 2: stamps and transfers across resets (release 1.3)
+--------------------------------------------------------
 
-How the database is patched. No tool computes a functional patch, so the
-database script takes the fan-in cones of the 18 changed and the 72 new
-registers from the resynthesised copy (198 gates) and copies them into
-release 1.1's final database. Register names match between the two
-netlists, gate and net names do not, so a cone starts at the released
-registers' outputs and at the ``test_mode`` port. The old D inputs of
-``est_data[17:0]`` are reconnected, and the 22 gates that then drive nothing
-are swept. Each new cell goes to the nearest run of fill or decap cells to
-its target, and only the fill cells under it are removed; every released
-cell keeps its place. A new input first joins the register output itself and
-then moves to the branch of that output's buffer tree nearest its cell. An
-output with under 150 ps of setup slack at SS gets its new loads behind a
-buffer of their own beside its nearest released pin, so its released paths
-keep their load.
+What changes. A stamp is the snapshot held when pilot A's last sample was
+accepted, however late the pair is declared (Stamps above). During a core
+reset the ring shows the core's reset state in STATUS, STAMP and
+STAMP_VALID from 1 us into the reset, the core's status payload never
+changes while the ring can take it, a configuration transfer never starts
+while the ring sees the core in reset, and a ring reset keeps a template
+transfer that waits for a core in reset (Unit boundaries above, and the
+interface's Resets and Order of meeting requests). The ports, the estimate
+word, the registers' addresses and fields, the clocks, the modes and the
+port budgets are unchanged.
 
-Each new flop hangs from an ungated leaf of the core clock, the nearest to
-its logic with room, at most four new sinks on a leaf. The flops of one leaf
-form a group, and each group joins the core chain and hop nearest to it
-where the hop's first flop is clocked no more than 3 ps before the group
-and its second flop no more than 3 ps after it, the rule by which the chains
-were stitched, so no lockup latch is needed. A hop that would run over
-10 um from a register's own output starts at a buffer beside it. Every new
-end is padded for hold to 12 ps at FF and SS on the estimates of its new
-nets. The nets whose pins changed lose their wires and are routed again;
-every other wire stays. The rows are then filled again.
+Names. ``stamp_store`` holds ``sample_stamp`` (64 places of 65 bits, one
+per channel and sample index mod 16, each behind its clock gate),
+``entry_stamp`` and ``entry_index`` (one per pilot A list entry) and
+``newest_value``; the snapshot table and the sample tags of release 1.2
+are gone. ``peak_list`` gives ``move_insert``, ``move_close``,
+``move_stays``, ``move_hole``, ``move_chan`` and ``move_index``, and the
+estimator gives ``rec_entry``. ``core_config`` holds ``quiet`` (the 64-cycle
+count) and ``core_in_reset``, and ``ring_regs`` synchronises the latter
+into ``core_held`` and keeps a transfer by ``template_kept``.
 
-The new loads, the new sinks on their leaves and the coupling of the new
-wires slow a few released paths. A recovery stage on the extracted wires
-gives the slowest cell of each path under 28 ps of setup slack at SS a
-faster flavour of the same footprint, so no wire moves, and keeps a swap
-only where hold through the cell keeps 9 ps.
+Why a new layout. The stamp store grows from about 3,600 to about 5,400
+registers and its read paths change throughout, far beyond what a patch of
+a routed database carries with its released cells in place. The sources
+stay patches of release 1.1's, because the bench and the released cases
+are locked: ``make eco2-copy`` copies the sources to ``build/eco2/``,
+applies ECO 1's four patches and ECO 2's patches of the RTL, the bench's
+case folder and the functional constraints' comments, and the release's
+flow and checks lay the copy out in ``build/eco2/flow/`` (``make eco2``).
+The flow keeps the core of the RTL freeze, which ``FLOW_CORE_UM`` gives the
+floorplan stage, so the utilisation of the larger scan netlist rises from
+53.97% to 55.84%. ``signoff/fsync_eco2.toml`` (name ``fsync_eco2``) signs
+it off with the block's limits, which ``signoff/fsync_eco2.limits.toml``
+includes from the locked ``signoff/fsync.limits.toml``. Five wrong
+versions of the mends stand in it as faults.
+
+Its own runs. The four cases of the mends stand as an extra bench beside
+the twelve runs of the bench (``tests/README.rst``). ``make eco2-cases``
+runs them on the copy, and ``make eco2-cases-1.2`` on release 1.2's RTL,
+where each of them fails.

@@ -58,6 +58,11 @@ eco2: $(ECO2_STAMP)
 	$(ECO2_MAKE) collect-handoff
 	@echo "eco2: built in $(ECO2_FLOW)"
 
+# Any target of the release flow on the copy's build, for example
+# make r13-picture, r13-unit-cells or r13-schedule-table
+r13-%: $(ECO2_STAMP)
+	$(ECO2_MAKE) $*
+
 handoff: eco2
 
 # Tests of continuous integration
