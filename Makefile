@@ -91,7 +91,7 @@ endef
 
 $(eval $(call stage,floorplan,$(SYNTH_NET)))
 $(eval $(call stage,macros,$(BUILD)/floorplan/$(TOP).odb))
-$(eval $(call stage,pins,$(BUILD)/macros/$(TOP).odb))
+$(eval $(call stage,pins,$(BUILD)/macros/$(TOP).odb,$(FLOW_PIN_TABLE)))
 $(eval $(call stage,pdn,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(TOP).odb))
 $(eval $(call stage,place,$(BUILD)/scan/$(TOP).odb,$(ROOT)/flow/stitch.tcl))

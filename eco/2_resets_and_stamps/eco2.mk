@@ -11,9 +11,11 @@ ECO2_DESIGN  := $(ECO2_BUILD)/design.json
 ECO2_RTL      = $(addprefix $(ECO2_BUILD)/,$(RTL_FILES))
 ECO2_SDC     := $(ECO2_BUILD)/constraints/func.sdc
 
-# The outline of the RTL freeze
+# The outline of the RTL freeze and the pins of release 1.1
 # The new netlist is larger, so its utilisation rises and the core stays.
+# The pins keep the places that release 1.1 gave them and release 1.2 kept.
 ECO2_CORE_UM := 303.264 189.540
+ECO2_PINS    := $(ROOT)/flow/pin_table.csv
 
 # Content stamps of the copy's inputs
 ECO2_STAMPS  := $(ECO2_BUILD)/stamps
@@ -49,8 +51,9 @@ eco2-copy: $(ECO2_STAMP)
 # Lay out the copy
 # The release's flow and checks run on the copy's sources in a build folder
 # of their own. The copied RTL keeps its date while its content stays.
-ECO2_MAKE     = FLOW_CORE_UM="$(ECO2_CORE_UM)" $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
-                BUILD=$(ECO2_FLOW) DESIGN_JSON=$(ECO2_DESIGN) RTL_FILES="$(ECO2_RTL)" FUNC_SDC=$(ECO2_SDC) \
+ECO2_MAKE     = FLOW_CORE_UM="$(ECO2_CORE_UM)" FLOW_PIN_TABLE=$(ECO2_PINS) $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
+                BUILD=$(ECO2_FLOW) DESIGN_JSON=$(ECO2_DESIGN) RTL_FILES="$(addprefix build/eco2/,$(RTL_FILES))" \
+                FUNC_SDC=$(ECO2_SDC) \
                 BENCH_TB=$(ECO2_BUILD)/tb/fsync_tb.sv LONG_DIR=$(ECO2_BUILD)/long_run \
                 HANDOFF_DIR=$(ROOT)/build/handoff/1.3 SIGNOFF_RUN=$(ROOT)/build/signoff/fsync_eco2
 
@@ -89,7 +92,7 @@ signoff: eco2
 	@status=0; \
 	 signoff run signoff/fsync_eco2.toml --out $(ROOT)/build/signoff/fsync_eco2 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(ECO2_MAKE) -k own-checks || status=1; \
-	 $(MAKE) --no-print-directory eco2-cases eco2-cases-1.2 || status=1; \
+	 $(MAKE) --no-print-directory eco2-cases eco2-cases-1.2 check-pins check-pins-broken || status=1; \
 	 $(ECO2_MAKE) -k power-groups port-margins hold-correlation shift-hops || status=1; \
 	 if [ $$status -ne 0 ]; then echo "signoff: release 1.3 is not signed off, see the lines above"; fi; \
 	 exit $$status
@@ -131,3 +134,25 @@ eco2-cases-1.2: | $(ECO2_STAMP)
 	cp -r $(ROOT)/rtl $(ECO2_RTL12)/
 	patch -p1 --no-backup-if-mismatch -s -d $(ECO2_RTL12) < $(ECO1_SRC)/rtl.patch
 	@$(call eco2_bench,$(ECO2_BUILD)/cases/1.2,$(addprefix $(ECO2_RTL12)/,$(RTL_FILES)),FAIL)
+
+# The pins of release 1.1
+# The final layout keeps every signal pin of the table that the pins stage
+# reads. The check must fail on a copy of the table with one pin moved.
+.PHONY: check-pins check-pins-broken
+ECO2_FINAL_DEF := $(ECO2_FLOW)/final/$(TOP).def
+check-pins: | $(ECO2_STAMP)
+	@mkdir -p $(ECO2_BUILD)/checks
+	python3 $(ROOT)/scripts/pin_table.py $(ECO2_FINAL_DEF) | tail -n +2 > $(ECO2_BUILD)/checks/pins_final.csv
+	@if tail -n +2 $(ECO2_PINS) | diff -q - $(ECO2_BUILD)/checks/pins_final.csv > /dev/null; then \
+	  echo "check-pins: PASS, $$(tail -n +3 $(ECO2_PINS) | wc -l) pins where release 1.1 has them"; \
+	else tail -n +2 $(ECO2_PINS) | diff - $(ECO2_BUILD)/checks/pins_final.csv | head -6; \
+	  echo "check-pins: FAIL, pins differ from $(ECO2_PINS)"; exit 1; fi
+
+check-pins-broken: | $(ECO2_STAMP)
+	@mkdir -p $(ECO2_BUILD)/broken
+	sed -E '0,/^est_valid,M4,([0-9.]+),([0-9.]+),/s//est_valid,M4,\1,1\2,/' $(ECO2_PINS) > $(ECO2_BUILD)/broken/pin_table.csv
+	@if cmp -s $(ECO2_PINS) $(ECO2_BUILD)/broken/pin_table.csv; then echo "check-pins-broken: FAIL, no est_valid row to move"; exit 1; fi
+	@status=0; $(MAKE) --no-print-directory check-pins ECO2_PINS=$(ECO2_BUILD)/broken/pin_table.csv > $(ECO2_BUILD)/broken/check_pins.log 2>&1 || status=$$?; \
+	 tail -1 $(ECO2_BUILD)/broken/check_pins.log; \
+	 if [ $$status -eq 0 ]; then echo "check-pins-broken: FAIL, the check passed a moved pin"; exit 1; fi; \
+	 echo "check-pins-broken: PASS, the check rejects the moved pin"
