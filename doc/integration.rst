@@ -715,8 +715,36 @@ section). For the chip nothing else changes at the ports:
   as the mark of a coasted frame must use state 3 instead.
 * The clocks, resets, modes, constraints and port budgets are release 1.1's.
   The views of release 1.2 are written from the patched layout by the same
-  scripts, into ``build/handoff/1.2`` (``make handoff``); release 1.1's stay
-  buildable into ``build/handoff/1.1`` (``make handoff-1.1``).
+  scripts, into ``build/handoff/1.2`` (``make handoff`` at commit
+  faaaf85); release 1.1's stay buildable into ``build/handoff/1.1``
+  (``make handoff-1.1``).
 * Scan chains 2, 3, 4, 6, 7 and 9 each take twelve of the 72 new flops and
   grow from 1,433 to 1,445 flops; they still invert. The longest chain is now
   1,445 flops, against 1,434, so a shift takes eleven cycles more.
+
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 mends the stamp and the transfers between the ring and the
+core across resets (the interface's Station time stamp, Registers, Resets
+and Order of meeting requests). It is a new layout of the patched sources,
+and for the chip it changes the following:
+
+* The ports, their pins' layers, places and sizes, the outline and the
+  supply pins are those of releases 1.1 and 1.2; the pins stage places
+  every signal pin from release 1.1's table, and ``make check-pins`` holds
+  the final layout to it. Every wire and cell inside the block is new, so
+  use release 1.3's LEF, Liberty and netlist, not release 1.2's.
+* STATUS, STAMP and STAMP_VALID read the core's reset state from 1 us into
+  a core reset. A template write that waits for a core in reset is no
+  longer lost to a ring reset, and no configuration transfer starts while
+  the ring sees the core in reset. After power-up the ring may send one
+  template write of undefined contents; load the templates after power-up
+  as the sequence above says.
+* The clocks, resets, modes, constraints and port budgets are release
+  1.1's, and the estimate word and its latency are release 1.2's. The
+  views of release 1.3 are collected in ``build/handoff/1.3`` (``make
+  handoff``).
+* The 14 core scan chains hold 1,560 or 1,561 flops, against 1,433 to
+  1,445 in release 1.2, so a shift takes 116 cycles more; the chains still
+  invert.

@@ -47,7 +47,11 @@ against its bar of 1.5 times the 100,000 planned. ``make unit-cells``
 counts the cells by unit. Synthesis flattens the design, so each
 combinational cell is counted with the unit of the registers it feeds. The
 correlator and the four frequency searches hold about half of the cells,
-and the history banks the largest share of the area.
+and the history banks the largest share of the area. The tables below are
+release 1.1's. Release 1.3 holds 89,223 cells after synthesis and 99,612
+after layout (run 53), because ECO 2's stamp store keeps a 64-bit stamp for
+each of 16 recent samples of each channel and for each pilot A list entry;
+``make r13-unit-cells`` counts it by unit.
 
 .. list-table:: Cells by unit (synthesis, and the final layout of run 33)
    :header-rows: 1
@@ -543,6 +547,14 @@ The core is inset 2.16 um from the die on every side, and the utilisation
 of the scan netlist is 53.97%. Later RTL changes need a reason from a
 report, a review or a failing test.
 
+Release 1.3 (ECO 2) keeps this outline. Its synthesis gives 14,044 um2 and
+its scan flops 1,672 um2 more, so the utilisation of its scan netlist is
+(15,715 + 16,381) / 57,481 = 55.84%, within the floorplan check's 54% +/- 2.
+The floorplan stage takes the frozen core from ``FLOW_CORE_UM``. The pins
+stage places each signal pin where release 1.1's layout has it, from the
+table ``flow/pin_table.csv``; left to itself it would place them anew for
+the larger netlist, and the chip would have to route both instances again.
+
 A history tile of two 33.25 um banks and their shared pin channel is 96.4 um
 wide, so two tiles and the channel between them fill about 66% of
 the 303 um length, near the planned 65%. Two tiles of 46.8 um on the long
@@ -671,16 +683,18 @@ taken back until setup keeps 30 ps, one a round on each path under that
 floor, a logic cell before a register. An RVT register draws less power at
 its clock pin, which switches every cycle. In run 33 the standard cells drew
 50.05 mW at TT on the workload, of which the registers drew 23.5 mW and the
-clock tree 9.9 mW (estimates, ``make power-groups``).
+clock tree 9.9 mW (estimates, ``make power-groups``). In release 1.3 (run 53)
+they drew 51.17 mW, of which the registers drew 25.1 mW and the clock tree
+9.6 mW (``make r13-power-groups``).
 
 Test
 ----
 
 Full scan uses 16 chains. No chain crosses a clock domain: the ring and
 time domains have one chain each, and the core's 14 chains are balanced
-within one flip-flop in release 1.1. In release 1.2, chains 2, 3, 4, 6, 7
-and 9 each carry twelve of ECO 1's new flops, so the core chains are 1,433
-to 1,445 flops long and the longest is 0.77% longer than release 1.1's. No chain ends on a synchroniser's first stage. Every
+within one flip-flop: 1,433 or 1,434 flops in release 1.1, and 1,560 or
+1,561 in release 1.3, whose stamp store adds about 1,800 flops. In release
+1.2, chains 2, 3, 4, 6, 7 and 9 each carried twelve of ECO 1's new flops. No chain ends on a synchroniser's first stage. Every
 clock gate is an ICG behind ``clock_gate`` with its test enable on
 ``scan_en``. In shift mode every domain runs on ``scan_clk`` through its
 ``clock_mux``.
@@ -732,7 +746,11 @@ Offsets count from the mean arrival of the unscheduled core_clk registers,
 printed by ``make schedule-table``. The worst sink is a peak-list register
 12.3 ps from its plan at SS, and the worst SRAM clock pin is 7.8 ps from
 its plan (history tile 2's even bank at FF). Arrivals that involve the
-SRAMs' clock pins rest on the typical-only SRAM views and are estimates.
+SRAMs' clock pins rest on the typical-only SRAM views and are estimates. In release 1.3 (run 53) every
+scheduled sink lies within 8.4 ps of its plan, the worst a history bank at
+FF and the worst peak-list register 5.7 ps; ``make r13-schedule-table``
+prints its table, and ``build/handoff/1.3`` holds it as
+``schedule_achieved.csv``.
 
 =================================================  =======  =============  =======  =============
 Sink                                               Plan SS  Achieved SS    Plan FF  Achieved FF

@@ -5,10 +5,10 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause
 and the fix of each run that decided something. ``signoff.csv`` holds
-the main figures of run 33 for ``fsync`` and of run 42 for
-``fsync_eco1``; ``make signoff SIGNOFF_FLAGS=--record`` writes it, runs
-41 and 45 wrote it again with the same values, and later sign-off runs
-are held within 2% of it.
+the main figures of run 33 for ``fsync``, of run 42 for ``fsync_eco1``
+and of run 53 for ``fsync_eco2``; ``make signoff SIGNOFF_FLAGS=--record``
+writes it, runs 41 and 45 wrote the first two again with the same values,
+and later sign-off runs are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +513,43 @@ are held within 2% of it.
      - 0; each draw of 124 windows passed
      - 15,419 (91,360 cells)
      - r14_eco1.rst
+   * - 50
+     - ad1d28f
+     - ``make eco2-cases-1.2``: the four cases of ECO 2 on release 1.2's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; every case fails (6, 11, 11 and 4 errors)
+     - n/a
+     - r15_release_1_3.rst
+   * - 51
+     - working copy before ad1d28f
+     - first layout of release 1.3 to the final stage (flow's timer)
+     - +11.5 after placement, +30.0 after the eco stage
+     - 0
+     - +13.9 (FF)
+     - 0
+     - n/a
+     - n/a
+     - r15_release_1_3.rst
+   * - 52
+     - working copy before 5078793
+     - ``make signoff``: release 1.3 before the fixes of gatesim and of the review
+     - +30.9 (sign-off, extracted)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0; SIGNOFF FAIL: gatesim (power-up state kept by the ring reset), faults 2 of 5, record; 27 passed
+     - 16,554 (98,305 cells)
+     - r15_release_1_3.rst
+   * - 53
+     - 0310378
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean checkout: release 1.3
+     - +30.3 (sign-off, extracted)
+     - 0
+     - +11.5 func, +4.3 scan (sign-off, FF)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS fsync_eco2, 29 checks; every own check passed
+     - 16,652 (99,612 cells)
+     - r15_release_1_3.rst

@@ -29,3 +29,18 @@ fsync_eco1,setup_slack_ns,0.025663
 fsync_eco1,synth_cells,83269
 fsync_eco1,timed_endpoints,112782
 fsync_eco1,wire_length_um,896410
+fsync_eco2,bench_est_latency_cycles,203
+fsync_eco2,bench_sample_rate_msps,275.03
+fsync_eco2,cell_area_um2,16652.1
+fsync_eco2,core_area_um2,57480.7
+fsync_eco2,die_area_um2,59628.2
+fsync_eco2,excepted_endpoints,1705
+fsync_eco2,exceptions,21
+fsync_eco2,hold_slack_ns,0.004282
+fsync_eco2,max_delays_ns,25.727
+fsync_eco2,period_ns,0.909
+fsync_eco2,power_mw,151.534
+fsync_eco2,setup_slack_ns,0.030284
+fsync_eco2,synth_cells,89223
+fsync_eco2,timed_endpoints,120639
+fsync_eco2,wire_length_um,1.00076e+06

@@ -7,25 +7,25 @@ of every channel against the two pilots of its frame over eight coarse
 frequency bins, pairs the pilots' peaks into frame timing, coarse frequency
 and differential delay, tracks each channel through search, check, lock and
 flywheel, and passes the samples on unchanged exactly 4,096 cycles later. It
-holds 17 SRAMs and 91,064 placed cells, is configured over a daisy-chained
+holds 17 SRAMs and 99,612 placed cells, is configured over a daisy-chained
 register ring and stamps its estimates with station time. The receiver chip
 places two instances for eight channels (`doc/integration.rst`).
 
-Release 1.2 is ECO 1, made on release 1.1's routed database: a flywheel
-estimate carries the magnitude of the channel's last declared pair that gave
-an estimate, where release 1.1 sends 0 (`doc/specification.rst`, ECO 1).
-Its sources are patches and a database script in
-`eco/1_flywheel_magnitude/`; release 1.1's RTL, scripts and database stay
-as they are, and the patched layout has 91,360 cells.
+Release 1.3 is ECO 2: a stamp is the station time of pilot A's last sample
+however late its pair is declared, and the transfers between the register
+ring and the core keep STATUS, STAMP and template writes right across core
+and ring resets (`doc/specification.rst`, ECO 2). Its RTL is release 1.1's
+with the patches of ECO 1 (release 1.2's flywheel magnitude) and of ECO 2,
+which `make eco2-copy` applies to a copy in `build/eco2/`, because the bench
+and the released cases are locked. The release flow lays that copy out anew
+with the outline of the RTL freeze and the pins of release 1.1.
 
 ![Final layout, every cell in the colour of its unit](doc/figures/layout.png)
 
-The picture is the final layout of run 33 (`make picture`). Each cell is
-drawn in the colour of the unit that holds it; a combinational cell counts
-with the unit of the registers it feeds. The SRAMs are outlined in white and
-filled with a dark shade of their unit's colour. Release 1.2's layout,
-drawn by the same script from run 45's ECO database, differs from this
-picture in 191 of its 263,568 pixels.
+The picture is release 1.3's final layout from run 53 (`make r13-picture`).
+Each cell is drawn in the colour of the unit that holds it; a combinational
+cell counts with the unit of the registers it feeds. The SRAMs are outlined
+in white and filled with a dark shade of their unit's colour.
 
 | Colour | Unit |
 |---|---|
@@ -52,133 +52,84 @@ picture in 191 of its 263,568 pixels.
 
 ## Targets and results
 
-Each row names the run that gave its figure (`runs/README.rst`). Run 33
-is `make signoff` from a clean checkout at commit e85b77e, on the RTL
-frozen at 2372539. Figures that rest on the SRAMs' typical-only views are
-estimates: timing through the SRAMs, the scheduled SRAM clock pins, power
-and IR drop.
+Each row names the run that gave its figure (`runs/README.rst`). Run 53 is
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout at
+commit 0310378, which built release 1.3 and ended with `SIGNOFF PASS
+fsync_eco2: 29 passed`, with every own check passing. Figures that rest on
+the SRAMs' typical-only views are estimates: timing through the SRAMs, the
+scheduled SRAM clock pins, power and IR drop.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sample throughput | at least 275 MS/s | 275.03 MS/s | 33, bench `workload` | met |
-| Estimate latency | at most 400 cycles | 203 cycles | 33, bench `workload` | met |
-| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +25.7 ps (func, SS); +1.09 ns in the scan mode | 33, sign-off | met |
-| Hold, both modes, SS/TT/FF | slack at least 0 | +9.8 ps (FF, both modes) | 33, sign-off | met |
-| Insertion delay, unscheduled core_clk sinks | at most 350 ps | 299.0 to 332.5 ps at SS, extracted | 33, `make check-clock` | met |
-| Skew, unscheduled core_clk sinks | at most 80 ps | 33.5 ps at SS, 22.7 ps at FF | 33, `make check-clock` | met |
-| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | worst 12.3 ps (a peak-list register at SS); largest offset 71.0 ps | 33, `make check-schedule` | met |
-| Hold buffers | under 10% of cell area | 1.05% (1,992 buffers) | 33, `make check-cells` | met |
-| SLVT share | at most 32% of cells | 5.90% | 33, `make check-cells` | met |
-| Static IR drop | at most 2% a rail | 1.08% on VSS, 1.06% on VDD, at 150.3 mW (estimate) | 33, sign-off | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 0 beyond the stock rules on 124 of 620 windows; LVS clean | 33, sign-off | met |
-| Outline | 54% of the scan netlist, 1.6:1, die at most 59,629 um2 | 53.97%, core 303.264 x 189.540 um, die 307.584 x 193.860 um (59,628 um2) | 33, sign-off and `make check-floorplan` | met |
-| Cells | 100,000 planned; sign-off allows 1.5 times that, buffers and ties aside | 83,041 synthesized; 91,064 placed, 82,890 without buffers and ties | 33, sign-off | met; the first estimate of 50,000 was low |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 with the long run (29 of 30 by the short runs alone), 19 of 20 | 33, sign-off | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | 33, sign-off | met |
+| Sample throughput | at least 275 MS/s | 275.03 MS/s | 53, bench `workload` | met |
+| Estimate latency | at most 400 cycles | 203 cycles | 53, bench `workload` | met |
+| Setup, both modes, SS/TT/FF, 5% OCV | slack at least 0 | +30.3 ps (func, SS); +1.23 ns in the scan mode | 53, sign-off | met |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +11.5 ps (func, FF); +4.3 ps (scan mode, FF, `scan_in[14]` to a chain's first flop) | 53, sign-off | met |
+| Insertion delay, unscheduled core_clk sinks | at most 350 ps | 304.4 to 343.4 ps at SS, extracted | 53, `make check-clock` | met |
+| Skew, unscheduled core_clk sinks | at most 80 ps | 39.0 ps at SS, 25.7 ps at FF | 53, `make check-clock` | met |
+| Scheduled sinks against plan | within 15 ps, offsets at most 120 ps | worst 8.4 ps (a history bank at FF); largest offset 70 ps | 53, `make check-schedule` | met |
+| Hold buffers | under 10% of cell area | 1.05% (2,096 buffers) | 53, `make check-cells` | met |
+| SLVT share | at most 32% of cells | 4.74% | 53, `make check-cells` | met |
+| Static IR drop | at most 2% a rail | 1.57% on VSS, 1.13% on VDD, at 151.5 mW (estimate) | 53, sign-off | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 0 beyond the stock rules on 124 of 620 windows; LVS clean | 53, sign-off | met |
+| Outline | 1.6:1, die at most 59,629 um2, fixed at RTL freeze | core 303.264 x 189.540 um, die 307.584 x 193.860 um (59,628 um2); 55.84% of the scan netlist | 53, sign-off and `make check-floorplan` | met |
+| Cells | 100,000 planned; sign-off allows 1.5 times that, buffers and ties aside | 89,223 synthesized; 99,612 placed, 89,011 without buffers and ties | 53, sign-off | met; the first estimate of 50,000 was low |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs alone), 19 of 20 | 53, sign-off | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 53, sign-off | met |
 
-Release 1.1 set four targets of its own against run 17, the layout of
-release 1.0 (`runs/r12_release_1_1.rst`):
+Release 1.3's own targets, against release 1.2 (run 45):
 
-| Target of release 1.1 | Run 17 | Run 33 | State |
+| Target of release 1.3 | Release 1.2 | Release 1.3 | State |
 |---|---|---|---|
-| Hold buffers at most 2.5% of the standard-cell area, with fewer placed cells than run 17 | 4.67% (9,650), 99,216 cells | 1.05% (1,992), 91,064 cells | met |
-| Functional setup margin at the sample inputs at SS at least 250 ps | 142.3 ps | 276.2 ps (`make port-margins`) | met |
-| Standard-cell power at TT on the workload at least 5% below run 17's | 52.76 mW | 50.05 mW, 5.15% below (`make power-groups`) | met |
-| Every target of the specification, the die-area goal, the schedule, insertion and skew | met | met | met |
+| Each mend has a case that fails on release 1.2 and passes on release 1.3 (`late_stamp`, `reset_template`, `reset_status`, `reset_both`) | all four fail (run 50, `make eco2-cases-1.2`) | all four pass (`make eco2-cases`, and as the extra bench of runs 53 and 54) | met |
+| Five wrong versions of the mends are caught | n/a | faults 5 of 5 (run 53) | met |
+| SIGNOFF PASS from a clean checkout and with `--release`, nothing open | `fsync_eco1`: 31 and 32 passed | `fsync_eco2`: 29 passed (run 53); `--release`: see run 54 in Release | met |
+| Outline and pins of release 1.2 | 226 pins, die 59,628 um2 | the same; `make check-pins` PASS | met |
+| Every figure within the specification's limits | met | met (table above) | met |
 
-Release 1.2 is ECO 1 on release 1.1's database, with targets of its own
-against release 1.1 (`runs/r14_eco1.rst`). Run 45 is `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 5f25d19,
-which signed off release 1.1 and then ECO 1 with every own check, and runs
-46 and 47 are the release runs (`--release`) on its build. Runs 41 and 42
-gave the same figures at commits f4b2bee and 4381fb4.
+What moved against release 1.2: setup +30.3 ps against +25.7 ps; hold at FF
++11.5 ps (func) and +4.3 ps (scan) against +9.8 ps in both modes;
+standard-cell power at TT on the workload 51.17 mW against 50.19 mW, +1.95%
+(estimate, `make r13-power-groups`); static IR drop 1.57% against 1.08%; the
+14 core scan chains 1,560 flops each against 1,433 to 1,445; 99,612 placed
+cells against 91,360. The functional setup margin at the sample inputs at
+SS is 221.5 ps (`make r13-port-margins`), under the 250 ps that release 1.1
+set itself against release 1.0, though within the port budget.
 
-| Target of release 1.2 | Release 1.1 (run 33) | Release 1.2 (run 45) | State |
-|---|---|---|---|
-| SIGNOFF PASS for `fsync_eco1` and `fsync`, each also with `--release` | `fsync` passes | `fsync`: 28 passed, `fsync_eco1`: 31 passed (run 45, `runs/signoff.csv` held); with `--release`, `fsync_eco1` 32 passed (run 46) and `fsync` 29 passed (run 47), nothing open | met |
-| No released cell moved, at most 2,000 nets rerouted | n/a | 0 moved, 572 rerouted (318 cells added, 22 swept, 5 resized) | met |
-| The change confined to the magnitude bits and the new registers | n/a | `make check-confined`: PASS, only `est_data[0..17]` differ; the bad copy fails and is named | met |
-| Worst setup at SS within 5 ps, both modes | +25.7 ps func, +1,097 ps shift | +25.7 ps func, +1,095 ps shift | met |
-| Worst hold at FF within 5 ps, both modes | +9.8 ps, both modes | +9.8 ps, both modes | met |
-| New registers scanned, longest core chain at most 1% longer | 1,434 flops | 72 flops on chains 2, 3, 4, 6, 7 and 9, 12 each; longest 1,445 (+0.77%); `make check-scan-final` PASS | met |
-| Standard-cell power at TT on the workload at most 1% above release 1.1 | 50.05 mW | 50.19 mW, +0.28% (estimate) | met |
-| Insertion, skew, schedule | 299.0 to 332.5 ps, 33.5/22.7 ps, worst sink 12.3 ps | 299.2 to 335.4 ps at SS, skew 36.3/24.8 ps, worst sink 12.5 ps | met |
-| Hold buffers at most 2.5%, SLVT within its limit | 1.05%, 5.90% | 1.04% (1,992), 5.91% | met |
-| Throughput, latency, coverage and mutants on the patched copy | 275.03 MS/s, 203 cycles, 100%/99.5%, 30 of 30 | 275.03 MS/s, 203 cycles, 100% of lines and 99.5% of branches; mutants 30 of 30 with the long run (run 45), 29 of 30 by the bench alone (run 46), 19 of 20 in control | met |
+Releases 1.1 and 1.2 met the targets of their own (`runs/r12_release_1_1.rst`,
+`runs/r14_eco1.rst`); their figures are in those records.
 
 ## Status
 
-Release 1.1's figures in this README come from commit e85b77e: run 33,
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
-that commit (`runs/r13_power_take_back.rst`), on the RTL frozen at commit
-2372539. Release 1.1 is signed off and released (see Release): run 33 ended
-with `SIGNOFF PASS fsync: 28 passed`, run 35 repeated it from a clean
-checkout of b768fe6 with the same figures, and the release runs 34 and 36
-passed with 29 checks. Its RTL, scripts, constraints and layout are not
-changed by release 1.2, and `make signoff` rebuilds it first.
+Release 1.3's figures in this README come from run 53, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 0310378
+(76 minutes), which ended with `SIGNOFF PASS fsync_eco2: 29 passed`, every
+own check passing (the twelve release checks on the new layout, the four
+cases on release 1.3 and their failure on release 1.2, and the pin check
+with its bad input), and wrote the `fsync_eco2` rows of `runs/signoff.csv`
+(`runs/r15_release_1_3.rst`). The commits after 0310378 add records and
+documents only.
 
-Release 1.2 is ECO 1 on that layout, and it is signed off and released
-(see Release). Its figures in this README come from commit 5f25d19: run 45,
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
-that commit, rebuilt release 1.1 and ended with `SIGNOFF PASS fsync: 28
-passed`, then built ECO 1 on that database and ended with `SIGNOFF PASS
-fsync_eco1: 31 passed`, with every own check passing on both layouts, the
-confinement check included, and `runs/signoff.csv` unchanged. On that
-build the release runs ended with `SIGNOFF PASS fsync_eco1: 32 passed`
-(run 46) and `SIGNOFF PASS fsync: 29 passed` (run 47), with nothing open
-(`runs/r14_eco1.rst`). Release 1.2 is commit faaaf85, which adds the
-recorded rows and documents only. Runs 41 and 42, at commits f4b2bee and
-4381fb4, had given the same figures. Commit e8f8384, after the release,
-adds a bench part and a fault for design review E14 and leaves the layout
-as it is; run 48, `signoff run signoff/fsync_eco1.toml --release` at that
-commit on run 45's build, ended with `SIGNOFF PASS fsync_eco1: 32
-passed` and nothing open, and run 49 drew six more sets of DRC windows on
-that layout at the same commit. The commits after e8f8384, up to the head
-of this checkout, add records and documents only.
-
-Against release 1.1, release 1.2 moves no released cell, routes 572 nets
-again, keeps the worst setup and hold within 0.1 ps, grows six core scan
-chains by twelve flops, and draws 0.28% more standard-cell power at TT
-(estimate).
-
-The RTL of release 1.1 is frozen at commit 2372539, and with it the outline: core
-303.264 x 189.540 um, die 307.584 x 193.860 um, 59,628 um2
-(`doc/specification.rst`, Floorplan), which the locked limits hold as a goal.
+Release 1.2 (commit faaaf85) and release 1.1 (commit e85b77e, runs 33 to 36)
+are signed off and released; see Release. `make signoff-1.1` still builds
+and signs off release 1.1 from `rtl/`. ECO 1's database scripts stay in
+`eco/1_flywheel_magnitude/` and run at commit faaaf85; release 1.3 uses
+only its patches.
 
 ### Closed
 
-Every target of release 1.1 in the tables above is met, and so are the four
-targets of release 1.1 against release 1.0. Every target of release 1.2 is
-met by runs 45 to 47. The work that is done:
-
-- The specification, the interface description, the design review and the
-  integration notes (`doc/`).
-- The full RTL with ROWS = 4, the reference model and the self-checking
-  testbench: twelve short runs and the long run past the sample index wrap,
-  with coverage and mutants in CI.
-- Constraints for the functional mode and the scan mode, which times both
-  the shift and the capture cycles at scan_clk with scan_en free, and gives
-  the functional inputs a hold budget of 20 ps in capture cycles.
-- The flow from synthesis to GDS: estimates that foretell extraction,
-  scan with the chains stitched again by clock arrival after the tree, the
-  scan enable tree built and repaired at placement, the clock tree with the
-  skew schedule (`flow/skew_schedule.csv`), hold padded only where it
-  misses, routing, fill, the eco stage on the extracted wires with its
-  schedule trim, slower cell flavours where setup has room (clock cells
-  left out) and faster flavours for the sample inputs' surplus hold
-  padding, the GDS merge and the hand-off views (`make handoff-1.1`).
-- ECO 1 (`make eco1`): the change in the interface and the specification
-  and its review, the patches of the RTL, model, bench and cases, four
-  wrong versions as faults (one register for all channels, a write on every
-  declared pair, pilot B's magnitude, and the magnitude sent only while it
-  passes THR_LOCK) and a fifth for the check rule (design review E14), the
-  latency bound of flywheel estimates that the bench
-  times, and the database script that copies the new
-  cones into release 1.1's final database, places the new cells in the fill,
-  stitches the new flops into six core chains, proves the placed patch equal
-  to the patched RTL, routes the touched nets and recovers setup by cell
-  flavours alone; its own sign-off configuration with the frozen
-  comparison, and the confinement check (`make check-confined`).
+- Every target of the specification and the die-area goal, on release 1.3's
+  layout (run 53), and the targets of release 1.3 above.
+- The specification, the interface description, the design review (with
+  the review of ECO 2, rows F1 to F6) and the integration notes (`doc/`).
+- The full RTL with ROWS = 4 as patches of the frozen RTL, the reference
+  model and the self-checking testbench: twelve short runs, the long run
+  past the sample index wrap, and the four runs of ECO 2, with coverage and
+  mutants in CI.
+- Constraints for the functional mode and the scan mode.
+- The flow from synthesis to GDS and the hand-off views (`make handoff`),
+  with the frozen outline and pins that `FLOW_CORE_UM` and `FLOW_PIN_TABLE`
+  give it.
 - The whole sign-off run and the project's own checks, each seen to fail on
   a bad input, and the reports of power by group, port margins, hold
   correlation and scan hops.
@@ -187,79 +138,68 @@ met by runs 45 to 47. The work that is done:
 
 Nothing stands in `signoff/pending`. What is still open or unchecked:
 
-- The bench compares the estimate word only while `est_valid` is high, so a
-  change of `est_data` in other cycles is seen only by the confinement
-  check (design review E9). Two flywheel estimates of the `drift` run,
-  whose samples do not arrive every 16 cycles, are not timed against the
-  latency bound (E15).
-- The DRC deck ran on 124 of the die's 620 windows in each sign-off run,
-  as the sign-off command draws them. On release 1.2's layout, six more
-  draws (`--seed` 2 to 7, run 49) passed too; how many windows the draws
-  share was not counted, so some windows may never have been checked.
-  Release 1.1's layout got no extra draws.
+- A configuration write that the ring starts in the 24 ns before it sees a
+  core reset still reaches the core first when the reset ends, so a template
+  write staged behind it is refused, or lost without a flag if a ring reset
+  follows (design review F1). The interface states the window; no case
+  drives it.
+- The four cases of ECO 2 are not runs of `design.json`: the sign-off bench
+  takes twelve runs and the locked cases fill them. They run as an extra
+  bench, which the gate-level simulation does not run and which a release
+  run does not count for coverage and mutants; `make eco2-cases` runs them
+  in CI and in `make signoff`.
+- The bench compares the estimate word only while `est_valid` is high
+  (design review E9). Two flywheel estimates of the `drift` run, whose
+  samples do not arrive every 16 cycles, are not timed against the latency
+  bound (E15).
+- The DRC deck ran on 124 of the die's 620 windows in each sign-off run, as
+  the sign-off command draws them; release 1.3's layout got no extra draws.
 - Timing through the SRAMs, power and IR drop rest on typical-only SRAM
   views and the specification's macro power, so they are estimates.
 - The equivalence proof covers the functional mode only; scan is covered by
   the shift simulation through every chain of the final netlist.
 - The sign-off timer reads hold at SRAM inputs up to about 3.4 ps worse
-  than the flow's timer on the same layout; the eco stage keeps 5 ps at the
-  sinks of a trimmed SRAM clock for it, but the cause was not found.
-- One mutant in control logic survives; it is argued equivalent from the
-  code, not proved (`tests/README.rst`).
+  than the flow's timer on the same layout (seen on release 1.1); the cause
+  was not found.
+- One mutant in control logic survives (a loop bound in the peak lists'
+  entry index logic); it is argued equivalent from the code, not proved
+  (`tests/README.rst`).
 
 ## Release
 
 A tag does not travel with every copy of the repository, so each release is
 named here by its commit. To rebuild one, check out the commit and run
-`make signoff` (run 33 took 74 minutes on 8 threads, and run 35 took 65 on
-another host; run 45, which builds ECO 1 as well, took 64).
+`make signoff` (run 53 took 76 minutes on 8 threads).
 
-- 1.0 (tag `v1.0`): the layout of run 17, `make signoff` from a clean
-  checkout at commit 8acfed9, which ended with `SIGNOFF PASS fsync: 28
-  passed` and every own check passing. The release run on that build
-  (`signoff run signoff/fsync.toml --release`, run 18, at commit ce89058,
-  which adds only the recorded figures) ended with `SIGNOFF PASS fsync: 29
-  passed`, with nothing open (`runs/r11_release.rst`). The last commit of
-  release 1.0 is 88ea468; the commits after ce89058 up to it change
-  documents only.
-- 1.1 (tag `v1.1`): the layout of run 33, `make signoff` from a clean
-  checkout at commit e85b77e, which ended with `SIGNOFF PASS fsync: 28
-  passed` and every own check passing. The release run on that build
-  (`signoff run signoff/fsync.toml --release`, run 34, at commit 40135b1,
-  which adds only the recorded figures) ended with `SIGNOFF PASS fsync: 29
-  passed`, with nothing open (`runs/r13_power_take_back.rst`). The commits
-  after 40135b1 change documents only. Runs 35 and 36 repeated both steps
-  from a clean checkout of b768fe6, with the same figures and `SIGNOFF
-  PASS fsync: 29 passed` in the release run.
-- 1.2 (tag `v1.2`): ECO 1 on the layout of release 1.1, built by `make
-  eco1` on release 1.1's database. Run 45, `make signoff` from a clean
-  checkout at commit 5f25d19, rebuilt release 1.1 and signed it off as
-  `fsync` (28 passed), then built ECO 1 and ended with `SIGNOFF PASS
-  fsync_eco1: 31 passed`, every own check passing on both layouts. The
-  release runs on that build at 5f25d19, `signoff run
-  signoff/fsync_eco1.toml --release` (run 46) and `signoff run
-  signoff/fsync.toml --release` (run 47), ended with `SIGNOFF PASS
-  fsync_eco1: 32 passed` and `SIGNOFF PASS fsync: 29 passed`, with
-  nothing open (`runs/r14_eco1.rst`). The last commit of release 1.2 is
-  faaaf85; the commits after 5f25d19 up to it change documents only.
-  Commit e8f8384 and those after it come after the release (see Status). `make handoff` collects release 1.2's views in
-  `build/handoff/1.2`, and `make handoff-1.1` still collects release
-  1.1's in `build/handoff/1.1`; `make signoff` builds and signs off both.
+- 1.0 (tag `v1.0`): the layout of run 17 at commit 8acfed9; release run 18
+  at ce89058 ended with `SIGNOFF PASS fsync: 29 passed`
+  (`runs/r11_release.rst`). Last commit 88ea468.
+- 1.1 (tag `v1.1`): the layout of run 33 at commit e85b77e; release run 34
+  at 40135b1 ended with `SIGNOFF PASS fsync: 29 passed`
+  (`runs/r13_power_take_back.rst`), and runs 35 and 36 repeated both from
+  b768fe6.
+- 1.2 (tag `v1.2`): ECO 1 on release 1.1's database, run 45 at commit
+  5f25d19 (`fsync` 28 and `fsync_eco1` 31 passed); release runs 46 and 47
+  ended with `SIGNOFF PASS fsync_eco1: 32 passed` and `SIGNOFF PASS fsync:
+  29 passed` (`runs/r14_eco1.rst`). Last commit faaaf85; `make eco1` and
+  `make handoff` there build it.
+- 1.3: ECO 2, laid out anew. Run 53 at commit 0310378 ended with `SIGNOFF
+  PASS fsync_eco2: 29 passed`; the release run on that build is run 54
+  (`runs/r15_release_1_3.rst`). `make handoff` collects its views in
+  `build/handoff/1.3`.
 
 ## Building the views
 
 | Command | What it builds or checks |
 |---|---|
-| `make test` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the same three first checks on the ECO's patched copy, the flow through global placement with its checks, the floorplan check, the equivalence check of the placed netlist, the scan shift and reset checks, and the early sign-off |
-| `make synth`, `make place`, `make cts`, `make route` | synthesis, and the flow through global placement, the clock tree and routing (`build/flow/`) |
-| `make eco`, `make final` | the schedule trim and the hold and slew mends on the extracted wires, then the final database, netlist, SPEF and the constraints of both modes as the timer holds them |
-| `make gds` | the merged GDS (`build/flow/final/fsync.gds`) |
-| `make views` | the LEF abstract and one Liberty view for each of SS, TT and FF, each from a session of its own (`build/flow/views/`) |
-| `make handoff-1.1` | all of the above and the skew schedule with each scheduled sink's planned and achieved arrival, collected in `build/handoff/1.1`; it stops on a missing view |
-| `make eco1`, `make handoff` | ECO 1 on release 1.1's final database (`build/eco1/`), and release 1.2's views collected in `build/handoff/1.2` |
-| `make test-eco1` | the patches applied to a copy, and the sign-off command's lock, design and bench checks on it (part of `make test`) |
-| `make check-confined`, `make eco1-timing` | the ECO's netlist against release 1.1's, register by register, and its bad input; both layouts in the flow's timer |
-| `make signoff` | release 1.1's layout from a clean checkout to GDS, the sign-off command on it, then every own check and its run on a bad input, and the reports below; then ECO 1 and the same for `fsync_eco1`, with the confinement check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make test` | the test command: model self-test; sign-off of lock, design, bench, coverage and mutants on release 1.3's copy; the four runs of ECO 2; the copy's flow through global placement with its checks, the floorplan check and its bad input, the equivalence check of the placed netlist, the scan shift and reset checks, and the early sign-off |
+| `make eco2-copy`, `make eco2` | the patched copy in `build/eco2/`, and its layout to the final database, GDS and views (`build/eco2/flow/`) |
+| `make handoff` | release 1.3's views and the skew schedule with each scheduled sink's planned and achieved arrival, collected in `build/handoff/1.3`; it stops on a missing view |
+| `make signoff` | release 1.3 from a clean checkout to GDS, the sign-off command on it, every own check and its run on a bad input, the four runs of ECO 2 on release 1.3 and on release 1.2, the pin check, and the reports below (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco2-cases`, `make eco2-cases-1.2` | the four runs of ECO 2 with assertions on, on release 1.3's RTL (each must pass) and on release 1.2's (each must fail) |
+| `make check-pins`, `make check-pins-broken` | the final layout's pins against release 1.1's table, and the same check on a table with one pin moved |
+| `make r13-TARGET` | any target of the release flow below on release 1.3's build, for example `make r13-picture` |
+| `make synth` ... `make final`, `make gds`, `make views`, `make handoff-1.1`, `make signoff-1.1` | the same flow on release 1.1's sources in `build/flow/`, and its sign-off |
 | `make check-clock`, `make check-schedule`, `make check-cells` | insertion and skew, the skew schedule, hold buffers by path class and the SLVT share, on the final DEF and SPEF |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make check-scan`, `make check-scan-final` | shift through all 16 scan chains of the placed or the final netlist in the simulator |
