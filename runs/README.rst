@@ -553,3 +553,13 @@ and later sign-off runs are held within 2% of it.
      - 0; DRC and LVS pass; SIGNOFF PASS fsync_eco2, 29 checks; every own check passed
      - 16,652 (99,612 cells)
      - r15_release_1_3.rst
+   * - 54
+     - b64ab59 (on run 53's build)
+     - ``signoff run signoff/fsync_eco2.toml --release``
+     - +30.3 (sign-off, extracted)
+     - 0
+     - +11.5 func, +4.3 scan (sign-off, FF)
+     - 0
+     - 0; SIGNOFF PASS fsync_eco2, 30 checks, nothing open
+     - 16,652 (99,612 cells)
+     - r15_release_1_3.rst

@@ -172,3 +172,16 @@ at or above 0. The worst IR drop sits at 201 um, 105 um on VSS, among
 clock and skew buffers in the middle of the die. Not checked: DRC
 beyond the 124 drawn windows, and the gate-level runs of the four cases,
 which the extra bench does not get.
+
+The release run (run 54)
+------------------------
+
+``signoff run signoff/fsync_eco2.toml --release`` at b64ab59, on run 53's
+build (the commits after 0310378 change records and documents only), ended
+with ``SIGNOFF PASS fsync_eco2: 30 passed``, nothing open, and the record
+check holding every figure to run 53's rows. At a release the mutant check
+counts the design's own twelve runs alone: 29 of 30 and 19 of 20. The
+survivors are the history tile's wrapped flag held at 0, which only the long
+run catches, as in release 1.2, and the peak lists' loop bound of
+``tests/README.rst``.
+

@@ -74,7 +74,7 @@ scheduled SRAM clock pins, power and IR drop.
 | DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 0 beyond the stock rules on 124 of 620 windows; LVS clean | 53, sign-off | met |
 | Outline | 1.6:1, die at most 59,629 um2, fixed at RTL freeze | core 303.264 x 189.540 um, die 307.584 x 193.860 um (59,628 um2); 55.84% of the scan netlist | 53, sign-off and `make check-floorplan` | met |
 | Cells | 100,000 planned; sign-off allows 1.5 times that, buffers and ties aside | 89,223 synthesized; 99,612 placed, 89,011 without buffers and ties | 53, sign-off | met; the first estimate of 50,000 was low |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs alone), 19 of 20 | 53, sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 with the extra benches, 29 of 30 by the design's own runs alone (run 54), 19 of 20 | 53, sign-off | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 53, sign-off | met |
 
 Release 1.3's own targets, against release 1.2 (run 45):
@@ -83,7 +83,7 @@ Release 1.3's own targets, against release 1.2 (run 45):
 |---|---|---|---|
 | Each mend has a case that fails on release 1.2 and passes on release 1.3 (`late_stamp`, `reset_template`, `reset_status`, `reset_both`) | all four fail (run 50, `make eco2-cases-1.2`) | all four pass (`make eco2-cases`, and as the extra bench of runs 53 and 54) | met |
 | Five wrong versions of the mends are caught | n/a | faults 5 of 5 (run 53) | met |
-| SIGNOFF PASS from a clean checkout and with `--release`, nothing open | `fsync_eco1`: 31 and 32 passed | `fsync_eco2`: 29 passed (run 53); `--release`: see run 54 in Release | met |
+| SIGNOFF PASS from a clean checkout and with `--release`, nothing open | `fsync_eco1`: 31 and 32 passed | `fsync_eco2`: 29 passed (run 53); 30 passed with `--release` (run 54) | met |
 | Outline and pins of release 1.2 | 226 pins, die 59,628 um2 | the same; `make check-pins` PASS | met |
 | Every figure within the specification's limits | met | met (table above) | met |
 
@@ -107,8 +107,10 @@ SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 0310378
 own check passing (the twelve release checks on the new layout, the four
 cases on release 1.3 and their failure on release 1.2, and the pin check
 with its bad input), and wrote the `fsync_eco2` rows of `runs/signoff.csv`
-(`runs/r15_release_1_3.rst`). The commits after 0310378 add records and
-documents only.
+(`runs/r15_release_1_3.rst`). Run 54, `signoff run
+signoff/fsync_eco2.toml --release` at b64ab59 on that build, ended with
+`SIGNOFF PASS fsync_eco2: 30 passed` and nothing open. The commits after
+0310378 add records and documents only.
 
 Release 1.2 (commit faaaf85) and release 1.1 (commit e85b77e, runs 33 to 36)
 are signed off and released; see Release. `make signoff-1.1` still builds
@@ -183,10 +185,13 @@ named here by its commit. To rebuild one, check out the commit and run
   ended with `SIGNOFF PASS fsync_eco1: 32 passed` and `SIGNOFF PASS fsync:
   29 passed` (`runs/r14_eco1.rst`). Last commit faaaf85; `make eco1` and
   `make handoff` there build it.
-- 1.3: ECO 2, laid out anew. Run 53 at commit 0310378 ended with `SIGNOFF
-  PASS fsync_eco2: 29 passed`; the release run on that build is run 54
-  (`runs/r15_release_1_3.rst`). `make handoff` collects its views in
-  `build/handoff/1.3`.
+- 1.3: ECO 2, laid out anew. Run 53, `make signoff` from a clean checkout
+  at commit 0310378, ended with `SIGNOFF PASS fsync_eco2: 29 passed` and
+  every own check passing; the release run on that build (`signoff run
+  signoff/fsync_eco2.toml --release`, run 54, at commit b64ab59, which adds
+  only records and documents) ended with `SIGNOFF PASS fsync_eco2: 30
+  passed`, with nothing open (`runs/r15_release_1_3.rst`). `make handoff`
+  collects its views in `build/handoff/1.3`.
 
 ## Building the views
 
