@@ -30,6 +30,9 @@ STATUS_AGE = math.ceil(1000.0 / PERIOD) + 60
 RESYNC_EDGES = math.ceil(1000.0 / PERIOD)
 TRANSFER_EDGES = math.floor(72.0 / PERIOD)
 
+# the ring sees a core reset up to this long after it takes effect (ns)
+RING_SEES_RESET = 24.0
+
 # registers
 CTRL, FRAME_LEN, THR_SEARCH, THR_LOCK, SCLF, PILOT_SEL = range(6)
 STATUS = 0x008
@@ -74,6 +77,11 @@ def time_edge_time(j):
 
 def time_edge_driven_after(t):
     return math.floor((t + TIME_PERIOD / 2 - TIME_FIRST) / TIME_PERIOD) + 2
+
+
+def station_value(j):
+    """Station time that the bench drives at time edge j."""
+    return ((j ^ 0xC3A596E1) & 0xFFFFFFFF) << 32 | ((j + 0x10000000) & 0xFFFFFFFF)
 
 
 def header(op, addr, hop=0):
@@ -189,6 +197,7 @@ class Case:
         self.intent = []
         self.end_edge = None
         self.end_edge_hint = None
+        self.copy_reads = []
 
         # Rules that later runs opt into
         # With template_first a template write pending at the end of a core reset lands
@@ -272,6 +281,12 @@ class Case:
 
     def stamp(self, edge, chan, beat):
         return self.op(edge, KIND_STAMP, arg=chan, extra=beat)
+
+    def stamp_copy_read(self, edge, chan, word, note=""):
+        """Read a STAMP word of chan and expect what the builder finds in the channel's copy."""
+        op = self.read(edge, STAMP_BASE + 4 * chan + word, 0, 0, note=note)
+        self.copy_reads.append(op)
+        return op
 
     # resets
 
@@ -383,6 +398,7 @@ class Builder:
         self.signals()
         self.run_model()
         self.status_expectations()
+        self.stamp_copies()
         case.end_edge_hint = max(e for e, _ in case.beats) + 4096
         if case.auto_stamps:
             self.add_stamps()
@@ -843,6 +859,90 @@ class Builder:
                 line.add(low, low + 3 + fm.INVALID_WITHIN, 0)
                 line.add(high + 3, high + 3 + again, 1)
         return line
+
+    # stamp copies
+
+    def stamp_copies(self):
+        """Expect each planned STAMP read to return the copy that the channel's last word 0
+        read took, under the mask of the bits that every possible snapshot agrees on."""
+        for op in self.case.copy_reads:
+            chan, word = divmod((op.header & 0xFFF) - STAMP_BASE, 4)
+            source = op if word == 0 else self.last_copy(chan, op)
+            record = self.held_stamp(chan, self.copy_edge(source))
+            op.data, op.mask = self.stamp_words(record)[word] if record else (0, 0xFFFF)
+
+    def copy_edge(self, op):
+        first = op.first_ring + (READ_CYCLES if op.kind == KIND_STAMP else 0)
+        return self.ring_edge_to_core(first + 1)
+
+    def last_copy(self, chan, op):
+        case = self.case
+        word0 = header(OP_READ, STAMP_BASE + 4 * chan)
+        earlier = [other for other in case.ops if other.first_ring < op.first_ring and
+                   ((other.kind == KIND_READ and other.header == word0) or
+                    (other.kind == KIND_STAMP and other.arg == chan))]
+        if not earlier:
+            raise CaseError(f"{case.name}: STAMP of channel {chan} read at ring edge "
+                            f"{op.first_ring} before any word 0 read")
+        source = max(earlier, key=lambda other: other.first_ring)
+
+        # a ring reset between the two reads is left open
+        for low, high in self.ring_resets:
+            if source.first_ring <= high + 2 and op.first_ring >= low - 3:
+                raise CaseError(f"{case.name}: ring reset between the STAMP copy at ring edge "
+                                f"{source.first_ring} and its read at {op.first_ring}")
+        return source
+
+    def held_stamp(self, chan, edge):
+        """The record whose stamp the ring shows for chan at edge, or None once a core reset
+        has cleared it."""
+        case = self.case
+        for low, high in case.core_resets:
+            if low <= edge < low + 3 + RESYNC_EDGES + 20:
+                raise CaseError(f"{case.name}: STAMP of channel {chan} copied at edge {edge}, "
+                                f"in the first 1 us of the core reset at {low}")
+            if low <= edge <= high + 3 + STATUS_AGE:
+                return None
+        done = [r for r in self.estimates[chan] if not r.estimate.flywheel and r.edge_n < edge]
+        if not done:
+            return None
+        latest = done[-1]
+        if latest.edge_n + LATENCY + STATUS_AGE >= edge:
+            raise CaseError(f"{case.name}: STAMP of channel {chan} copied at edge {edge}, "
+                            f"too soon after the estimate at {latest.edge_n}")
+        for low, high in case.core_resets:
+            if latest.edge_n - 450 <= low <= latest.edge_n + LATENCY:
+                raise CaseError(f"{case.name}: channel {chan} estimate at {latest.edge_n} meets "
+                                f"the core reset at {low}")
+            if latest.edge_n < low <= edge:
+                return None
+        return latest
+
+    def stamp_words(self, record):
+        """Value and mask of the four words of a record's stamp."""
+        case = self.case
+        if case.time_resets or case.time_stops:
+            raise CaseError(f"{case.name}: stamp values are modelled without time resets or stops")
+        edge_a = case.beats[record.beat_a][0]
+        t_a = core_edge_time(edge_a)
+        release = time_edge_driven_after(core_edge_time(case.time_release))
+        near_reset = any(low <= edge_a <= high + 200 for low, high in case.core_resets)
+        if near_reset or fm.stamp_validity(t_a, PERIOD, time_edge_time, release, []) != 1:
+            raise CaseError(f"{case.name}: stamp of pilot A at edge {edge_a} may be invalid")
+
+        # every time edge inside the stamp's tolerance may hold the snapshot
+        earliest = t_a - fm.stamp_tolerance_ns(PERIOD)
+        first = math.ceil((earliest - TIME_FIRST) / TIME_PERIOD) + 1
+        last = math.floor((t_a - TIME_FIRST) / TIME_PERIOD) + 1
+        values = [station_value(j) for j in range(first, last + 1)]
+        words = []
+        for word in range(4):
+            parts = [(value >> (16 * word)) & 0xFFFF for value in values]
+            agree = 0xFFFF
+            for part in parts:
+                agree &= ~(part ^ parts[0]) & 0xFFFF
+            words.append((parts[0] & agree, agree))
+        return words
 
     # stamp reads after estimates
 
@@ -2022,7 +2122,7 @@ def case_reset_status(book):
     case = Case("reset_status", 2121, "STATUS (under mask ff13), STAMP_VALID and STAMP 1,400 "
                 "cycles into 2.5 us core resets at eight phases of the ring and time clocks and "
                 "of the time since the last release, after lock or with run alone, with stamp "
-                "copies taken before two of them")
+                "copies taken before two of them that words 1 to 3 must still read")
     pairs = [3, 6, 9, 12]
     regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0221,
                        pilot_sel=pilot_sel(pairs))
@@ -2035,12 +2135,14 @@ def case_reset_status(book):
 
     # stamps read around the resets
     # A channel in copied has STAMP word 0 read just before the reset and words 1 to 3
-    # inside it, so the copy must be cleared by the reset. A channel in fresh has all
-    # four words read inside the reset in the usual order.
+    # inside it, which must return the copy that word 0 took, because a core reset
+    # leaves the copy alone. A channel in fresh has all four words read inside the
+    # reset in the usual order, so word 0 copies the reset state and all four read 0.
     copied = {0: 1, 4: 2}
     fresh = {1: 1, 4: 3}
     before = []
     copies = []
+    copy_words = []
     in_reset = []
     lows = []
     after = ready + 600
@@ -2084,14 +2186,16 @@ def case_reset_status(book):
                                               note="core in reset")))
 
         # read the stamp words in the reset after the reads above
-        words = []
         if k in copied:
-            words += [STAMP_BASE + 4 * copied[k] + w for w in (1, 2, 3)]
+            for word in (1, 2, 3):
+                op = case.stamp_copy_read(low + 1400, copied[k], word, note="copy in reset")
+                in_reset.append((low, high, op))
+                copy_words.append((word, op))
         if k in fresh:
-            words += [STAMP_BASE + 4 * fresh[k] + w for w in range(4)]
-        for addr in words:
-            in_reset.append((low, high, case.read(low + 1400, addr, 0x0000, 0xFFFF,
-                                                  note="core in reset")))
+            for word in range(4):
+                op = case.read(low + 1400, STAMP_BASE + 4 * fresh[k] + word, 0x0000, 0xFFFF,
+                               note="core in reset")
+                in_reset.append((low, high, op))
         case.read(low + 2300, STATUS, note="core in reset")
         after = high + 3
     case.read(after + 2350, STATUS, note="after the last reset")
@@ -2119,6 +2223,12 @@ def case_reset_status(book):
                   for low in lows}
         if len(phases) != len(lows):
             raise CaseError(f"reset_status: reset phases {sorted(phases)}")
+
+        # words 1 and 3 of a copy are known exactly and never 0
+        for word, op in copy_words:
+            if word != 2 and (op.mask != 0xFFFF or op.data == 0):
+                raise CaseError(f"reset_status: STAMP word {word} read at ring edge "
+                                f"{op.first_ring} expects {op.data:04x}/{op.mask:04x}")
     case.intent.append(check)
     return case
 
@@ -2223,6 +2333,233 @@ def case_reset_both(book):
     return case
 
 
+# runs of release 1.4
+
+def case_staged_template(book):
+    case = Case("staged_template", 2323, "CTRL written with its unchanged value 0, the data beat "
+                "landing 2 to 25 cycles before the core reset pin is first sampled low, a "
+                "template packet ending in the core reset behind that transfer, a ring reset "
+                "inside the core reset and released first, then a pair at a threshold only the "
+                "new word reaches")
+    pairs = [13, 4, 10, 7]
+    case.noise = 0.0
+    case.full_rate(100, 4 * 4200)
+
+    # configuration and pairs, with run 0
+    edge = 60
+    for addr, value in config_regs(pilot_sel=pilot_sel(pairs)).items():
+        case.write(edge, addr, value)
+    load_pairs(case, edge, book, pairs)
+    edge += math.ceil((10 + 2 * 5 + 9 * 16 * len(pairs)) * RING_PERIOD / PERIOD) + 300
+    stored = {pair: [t.copy() for t in book.taps[pair]] for pair in pairs}
+    memory_words = {16 * pair + s: book.words[pair][s] for pair in pairs for s in range(16)}
+
+    # Core cycles from the write's data beat to the pin's first low sample, from there to
+    # the packet's end, from the packet's end to the ring reset, the ring reset's length
+    # and the core reset's length.
+    plans = [(6, 100, 192, 120, 1110), (2, 130, 150, 30, 900), (10, 95, 260, 190, 1300),
+             (13, 160, 120, 60, 1000), (17, 110, 300, 160, 1500), (21, 180, 200, 90, 1200),
+             (25, 120, 240, 45, 1050)]
+    planned = []
+    checks = []
+    for k, (spacing, tail, gap, length, hold) in enumerate(plans):
+        chan = k % 4
+        pair = pairs[chan]
+        segment = (6 + 5 * k) % 16
+        address = 16 * pair + segment
+        taps, words = book.variant(pair, 2300 + k)
+        case.write(edge, CTRL, 0, note="stop")
+        case.write(edge + 40, STATUS, 0x000C)
+
+        # CTRL again, just before the core reset
+        sent = edge + 500
+        config = case.write(sent, CTRL, 0, note="unchanged, before the core reset")
+        first_ring = ring_edge_driven_after(core_edge_time(sent))
+        low = core_edge_after(ring_edge_time(first_ring + 1)) + spacing
+
+        # template packet right behind it, ending in the core reset
+        idle = round((core_edge_time(low + tail) - ring_edge_time(first_ring + 10)) / RING_PERIOD)
+        op = case.template(sent, address, words[segment], fate="taken", note="behind the transfer")
+        op.mask = idle
+        end = core_edge_after(ring_edge_time(first_ring + 10 + idle))
+
+        # ring reset inside the core reset, released first
+        cycles = math.ceil(length * PERIOD / RING_PERIOD)
+        ring_op = case.ring_reset(end + gap, cycles, note="in the core reset")
+        high = low + hold
+        case.core_reset(low, high)
+        op.land_by = high + 3 + TRANSFER_EDGES + 400
+        op.done_by = high + 3 + CONFIG_EDGES
+        planned.append((config, op, ring_op, low, high, spacing))
+        old = memory_words[address]
+        memory_words[address] = words[segment]
+        replace_segment(stored[pair], taps, segment)
+
+        # nothing lost, ring registers at their reset values
+        case.read(high + 1430, STATUS, note="nothing lost, ctrl at its reset value")
+        case.read(high + 2400, STATUS, note="configuration loaded")
+        case.read(high + 2400, THR_SEARCH, note="reset value")
+
+        # a pair whose pilot B reaches the threshold only on the new word
+        delay = 9 * k - 25
+        start = max(first_sample_after(case, chan, high + 3) + 20 - min(delay, 0),
+                    first_sample_after(case, chan, high + 3500) - 215)
+        frame = add_frame(case, book, chan, start, pair, delay, (3 * k + 2) % 8, level=12000,
+                          level_b=6000, taps=tuple(t.copy() for t in stored[pair]))
+        memory = fm.TemplateMemory([memory_words.get(a, 0) for a in range(256)])
+        _, peak_b = planted_peaks(frame, memory, pair)
+        regs = config_regs(thr_search=peak_b // 4, thr_lock=peak_b // 4, sclf=0x0222,
+                           pilot_sel=pilot_sel(pairs))
+        for addr, value in regs.items():
+            case.write(high + 2600, addr, value)
+        case.write(high + 2600, CTRL, 1, note="run")
+        case.read(high + 4300, STATUS, note="running on the new word")
+        checks.append((chan, start, address, old))
+        edge = edge_of_sample(case, chan, start + 255 + max(delay, 0)) + 800
+    case.write(edge, CTRL, 0, note="stop")
+    case.beats = [b for b in case.beats if b[0] < edge + 400]
+
+    def check(builder):
+        phases = set()
+        for config, op, ring_op, low, high, spacing in planned:
+            data = config.first_ring + 1
+            ahead = core_edge_time(low) - ring_edge_time(data)
+            written = builder.ring_edge_to_core(data)
+            seen = core_edge_after(core_edge_time(low + 3) + RING_SEES_RESET)
+            end = builder.ring_edge_to_core(op.first_ring + (op.mask & 0xFF) + 8)
+            ring_low = builder.ring_edge_to_core(ring_op.first_ring)
+            ring_high = builder.ring_edge_to_core(ring_op.first_ring + (ring_op.extra & 0xFFFF))
+
+            # the write lands before the pin falls, by no more than the ring's 24 ns
+            if not 0 < ahead <= RING_SEES_RESET or low - written != spacing:
+                raise CaseError(f"staged_template: CTRL data beat at edge {written}, "
+                                f"{ahead:.1f} ns before the core reset at {low}")
+
+            # the packet follows at once and ends after the ring has seen the reset
+            if op.first_ring != config.next_ring or not seen < end < ring_low:
+                raise CaseError(f"staged_template: packet at ring edge {op.first_ring} ends at "
+                                f"{end}, the core reset seen by {seen}")
+
+            # the ring reset keeps clear of the write and ends before the core reset
+            if ring_low - written < CONFIG_EDGES or not 30 <= ring_high - ring_low <= 200 or \
+                    ring_high + 30 > high:
+                raise CaseError(f"staged_template: ring reset {ring_low} to {ring_high} in the "
+                                f"core reset {low} to {high}")
+            phases.add(int((core_edge_time(low) - RING_FIRST) % RING_PERIOD))
+        if len(phases) < len(planned):
+            raise CaseError(f"staged_template: core resets at ring phases {sorted(phases)} ns")
+        for chan, start, address, old in checks:
+            check_new_word(builder, chan, start, address, old, none_old=True)
+    case.intent.append(check)
+    return case
+
+
+def plant_pairs(case, book, pairs, after, shift):
+    """One pair on every channel after edge after; returns the edge of the last pilot's end."""
+    last = 0
+    for chan in range(4):
+        start = first_sample_after(case, chan, after) + 10 + 24 * chan
+        delay = 9 - 6 * chan + shift
+        add_frame(case, book, chan, start, pairs[chan], delay, (chan + shift) % 8, level=8000)
+        last = max(last, edge_of_sample(case, chan, start + 255 + max(delay, 0)))
+    return last
+
+
+def case_copy_reset(book):
+    case = Case("copy_reset", 2424, "STAMP words 1 to 3 read after core resets that follow the "
+                "word 0 read: a 350 ns reset on channel 0, then a 2.5 us reset with the copies "
+                "of channels 0 to 2 read inside and after it, channel 3 read afresh inside it "
+                "and channel 1 afresh after it")
+    pairs = [1, 6, 11, 14]
+    regs = config_regs(thr_search=0x0400, thr_lock=0x0400, sclf=0x0221,
+                       pilot_sel=pilot_sel(pairs))
+    case.status_in_reset = True
+    case.full_rate(100, 4 * 2200)
+    ready = setup(case, book, pairs, regs)
+
+    # copy channel 0's stamp, then a 350 ns core reset
+    # The pin falls 27 cycles after the word 0 read, and words 1 to 3 follow the release
+    # by 1,400 cycles.
+    last_b = plant_pairs(case, book, pairs, ready + 600, 0)
+    edge = last_b + 2200
+    case.read(edge - 150, STAMP_VALID, 0xF, 0xF, note="before the reset")
+    short_copy = case.stamp_copy_read(edge, 0, 0, note="copy before the reset")
+    read_at = core_edge_after(ring_edge_time(ring_edge_driven_after(core_edge_time(edge)) + 1))
+    short_low = read_at + 27
+    short_high = short_low + math.ceil(350.0 / PERIOD)
+    case.core_reset(short_low, short_high)
+    short_reads = [case.stamp_copy_read(short_high + 1400, 0, w, note="after the reset")
+                   for w in (1, 2, 3)]
+
+    # copy channels 2 and 1, then a 2.5 us core reset
+    last_b = plant_pairs(case, book, pairs, short_high + 3, 3)
+    edge = last_b + 2200
+    case.read(edge - 150, STAMP_VALID, 0xF, 0xF, note="before the reset")
+    long_copies = [case.stamp_copy_read(edge, chan, 0, note="copy before the reset")
+                   for chan in (2, 1)]
+    long_low = edge + 120
+    long_high = long_low + math.ceil(2500.0 / PERIOD)
+    case.core_reset(long_low, long_high)
+
+    # copies read inside the reset, and channel 3 read afresh there
+    inside = {chan: [case.stamp_copy_read(long_low + 1400, chan, w, note="copy in reset")
+                     for w in (1, 2, 3)] for chan in (1, 2, 0)}
+    fresh = [case.stamp_copy_read(long_low + 1400, 3, w, note="fresh in reset") for w in range(4)]
+
+    # the same after the release, then channel 1 afresh
+    after = {chan: [case.stamp_copy_read(long_high + 1400, chan, w, note="copy after reset")
+                    for w in (1, 2, 3)] for chan in (2, 0, 1, 3)}
+    renewed = [case.stamp_copy_read(long_high + 1900, 1, w, note="fresh after reset")
+               for w in range(4)]
+    case.read(long_high + 1900, STATUS, note="after the reset")
+    case.beats = [b for b in case.beats if b[0] < long_high + 2400]
+
+    def check(builder):
+        def expected(ops):
+            return [(op.data, op.mask) for op in ops]
+
+        def stamp_of(chan, before):
+            records = [r for r in builder.estimates[chan]
+                       if not r.estimate.flywheel and r.edge_n < before]
+            return builder.stamp_words(records[-1])
+
+        # the short reset falls between word 0 and words 1 to 3
+        copied = builder.copy_edge(short_copy)
+        first = builder.ring_edge_to_core(short_reads[0].first_ring)
+        if short_low - copied != 27 or short_high - short_low >= RESYNC_EDGES or \
+                first < short_high + 3:
+            raise CaseError(f"copy_reset: copy at edge {copied}, reset {short_low} to "
+                            f"{short_high}, words 1 to 3 from {first}")
+
+        # the long reset follows both copies, and the reads inside show its reset state
+        copied = [builder.copy_edge(op) for op in long_copies]
+        reads = [op for ops in inside.values() for op in ops] + fresh
+        lo = min(builder.ring_edge_to_core(op.first_ring) for op in reads)
+        hi = max(builder.ring_edge_to_core(op.next_ring) for op in reads)
+        if max(copied) >= long_low or lo < long_low + 3 + RESYNC_EDGES + 20 or hi >= long_high:
+            raise CaseError(f"copy_reset: copies at {copied}, reads {lo} to {hi} in the reset "
+                            f"{long_low} to {long_high}")
+
+        # every copy is of the stamp held at its word 0 read
+        old = stamp_of(0, short_low)
+        if expected(short_reads + inside[0] + after[0]) != old[1:] * 3:
+            raise CaseError("copy_reset: channel 0 reads are not of its first stamp")
+        for chan in (1, 2):
+            words = stamp_of(chan, long_low)[1:]
+            if expected(inside[chan] + after[chan]) != words * 2:
+                raise CaseError(f"copy_reset: channel {chan} reads are not of its stamp")
+        if stamp_of(0, long_low)[1:] == old[1:]:
+            raise CaseError("copy_reset: channel 0's second stamp reads like its first")
+        for ops in (short_reads, inside[1], inside[2]):
+            if any(op.mask != 0xFFFF or op.data == 0 for op in (ops[0], ops[2])) or \
+                    bin(ops[1].mask).count("1") < 8:
+                raise CaseError(f"copy_reset: copy words expected as {expected(ops)}")
+        if any(expected(ops) != [(0, 0xFFFF)] * len(ops) for ops in (fresh, after[3], renewed)):
+            raise CaseError("copy_reset: a read begun in or after the reset expects a stamp")
+    case.intent.append(check)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -2234,6 +2571,8 @@ CASES = {
     "reset_template": case_reset_template,
     "reset_status": case_reset_status,
     "reset_both": case_reset_both,
+    "staged_template": case_staged_template,
+    "copy_reset": case_copy_reset,
     "templates": case_templates,
     "adjacent": case_adjacent,
     "expiry": case_expiry,
