@@ -52,7 +52,7 @@ FORCE:
 FLOW_COMMON  := $(ROOT)/flow/setup.tcl $(ROOT)/flow/config.tcl $(FUNC_SDC)
 
 include $(ROOT)/tools/tools.mk
-include $(ROOT)/eco/2_resets_and_stamps/eco2.mk
+include $(ROOT)/eco/3_resets_and_test_mode/eco3.mk
 
 export TOP THREADS PLATFORM_DIR SDC_HELPER_DIR RTL_FILES RTL_INC CLOCK_PORTS MACROS FUNC_HOLD SCAN_OUTPUTS
 export FLOW_ROOT := $(ROOT)
@@ -348,8 +348,8 @@ HANDOFF_VIEWS  = $(FINAL_DIR)/$(TOP).odb $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $
                  $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc \
                  $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) $(CHECK_DIR)/check_schedule.log \
                  $(CHECK_DIR)/schedule_achieved.csv
-# Release 1.3 is ECO 2's copy laid out by these stages: `make handoff`
-# collects its views (eco/2_resets_and_stamps/eco2.mk), and release 1.1's
+# Release 1.4 is ECO 3's copy laid out by these stages: `make handoff`
+# collects its views (eco/3_resets_and_test_mode/eco3.mk), and release 1.1's
 # own stay buildable.
 handoff-1.1: collect-handoff
 collect-handoff: $(FINAL_GDS) views check-schedule
@@ -431,7 +431,7 @@ clean-flow:
 # checks follow, every one of them even when one fails, and each is run once
 # on a bad input as well. The reports of power by group, port margins, hold
 # correlation and the scan hops come last. `make signoff` signs off release
-# 1.3 instead (eco/2_resets_and_stamps/eco2.mk).
+# 1.4 instead (eco/3_resets_and_test_mode/eco3.mk).
 .PHONY: signoff-1.1 own-checks
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-floorplan check-scan-final check-reset-x check-clock check-schedule check-cells \
@@ -507,11 +507,11 @@ shift-hops: $(FINAL_ODB)
 	HOPS_OUT=$(CHECK_DIR)/shift_hops.csv $(PNR_RUN) $(ROOT)/scripts/shift_hops.tcl 2>&1 | tee $(CHECK_DIR)/shift_hops.log
 
 # Tests of continuous integration
-# test-function and test-early run on release 1.3 (eco/2_resets_and_stamps/eco2.mk).
+# test-function and test-early run on release 1.4 (eco/3_resets_and_test_mode/eco3.mk).
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 .PHONY: test test-model picture
 
-TEST_STEPS   := test-model test-function eco2-cases test-early
+TEST_STEPS   := test-model test-function eco3-cases check-test-mode test-early
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
