@@ -41,6 +41,41 @@ flow::note "$port_buffers inputs buffered beside buffer_ports"
 
 global_placement -incremental -timing_driven -density $cfg::place_density
 
+# Move the input registers of some ports beside their pins
+# FLOW_PORT_REGISTERS names input ports whose cells up to the first
+# register are moved next to the pin, and the clock tree stage legalises
+# them there. Timing-driven placement pulls such a register towards its
+# loads, and the port's input then spends on the wire the margin that the
+# chip was given. The wire moves to the register's output, which has a
+# whole cycle.
+if {[info exists ::env(FLOW_PORT_REGISTERS)]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach port [get_ports $::env(FLOW_PORT_REGISTERS)] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set insts {}
+        foreach cell [get_fanout -from $port -only_cells -flat] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL"} { lappend insts $inst }
+        }
+        if {![llength $insts] || [llength $insts] > 8} {
+            flow::fail "port [get_full_name $port] reaches [llength $insts] cells up to its registers"
+        }
+        foreach inst $insts {
+            set master [$inst getMaster]
+            set x [expr {max([$core xMin], min($pin_x, [$core xMax] - [$master getWidth]))}]
+            set y [expr {max([$core yMin], min($pin_y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    flow::note "$moved cells moved beside the pins of $::env(FLOW_PORT_REGISTERS)"
+}
+
 # Repair slew, load and fanout
 # The functional mode holds scan_en and test_mode constant, and the timer
 # gives a constant net no slew, so the repair would pass over their trees.
