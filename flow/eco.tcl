@@ -144,6 +144,67 @@ foreach group $schedule {
 close $fh
 flow::note "$changed offset chains changed flavour"
 
+# Trim the late leaves that have no offset buffer
+# FLOW_LEAF_TRIM turns this on. The clock stage leaves a leaf net bare
+# where one buffer in front of its late pins would overshoot them, and the
+# tree's mean can rise by a few ps after that. A bare leaf whose late pins
+# then sit more than 10 ps from the plan gets the flavour of its driver that
+# brings its worst pin nearest, while every sink of the leaf stays 10 ps
+# under the insertion limit and keeps the hold floor at its inputs.
+proc pin_error {pins target_ss target_ff} {
+    set worst 0.0
+    foreach corner {ss ff} target [list $target_ss $target_ff] {
+        foreach time [dict values [flow::arrivals $pins $corner]] {
+            set worst [expr {max($worst, abs($time - $target))}]
+        }
+    }
+    return $worst
+}
+
+if {[info exists ::env(FLOW_LEAF_TRIM)]} {
+    set leaf_limit 340.0
+    set leaves 0
+    foreach group $schedule {
+        if {[dict get $group role] ne "late"} continue
+        set target_ss [expr {$tree_mean(ss) + [dict get $group ss]}]
+        set target_ff [expr {$tree_mean(ff) + [dict get $group ff]}]
+        set by_net {}
+        foreach pin [flow::group_pins $group] {
+            if {[llength [offset_chain [list $pin]]]} continue
+            dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        }
+        dict for {net pins} $by_net {
+            set start [pin_error $pins $target_ss $target_ff]
+            if {$start <= 10.0} continue
+            set sinks {}
+            set driver ""
+            foreach iterm [[$block findNet $net] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {[$iterm isInputSignal]} { lappend sinks [sta::db_to_sta_pin $iterm] }
+            }
+            set first [[$driver getMaster] getName]
+            set best [list $start $first]
+            $driver setDoNotTouch 0
+            foreach flavour {L R SL} {
+                regsub {_ASAP7_75t_(L|R|SL)$} $first _ASAP7_75t_$flavour master
+                $driver swapMaster [$db findMaster $master]
+                set latest [tcl::mathfunc::max {*}[dict values [flow::arrivals $sinks ss]]]
+                if {$latest > $leaf_limit} continue
+                set error [pin_error $pins $target_ss $target_ff]
+                if {$error < [lindex $best 0] - 0.05 && [sink_hold $sinks] >= $::trim_hold_floor} {
+                    set best [list $error $master]
+                }
+            }
+            $driver swapMaster [$db findMaster [lindex $best 1]]
+            $driver setDoNotTouch 1
+            flow::note [format "%s leaf %s (%d of %d sinks): %s -> %s, worst pin %.1f -> %.1f ps from plan" \
+                [dict get $group group] $net [llength $pins] [llength $sinks] $first [lindex $best 1] $start [lindex $best 0]]
+            incr leaves
+        }
+    }
+    flow::note "$leaves bare late leaves trimmed"
+}
+
 # Report the timing on the trimmed layout
 proc worst {corner side} {
     with_output_to_variable text [list report_checks -corner $corner -path_delay $side -format end -group_path_count 1]

@@ -17,7 +17,8 @@ ECO3_SDC     := $(ECO3_BUILD)/constraints/func.sdc
 # The outline of the RTL freeze and the pins of release 1.1
 # The core stays at release 1.3's size. The pins keep the places that
 # release 1.1 gave them, and the sample inputs' registers are placed
-# beside their pins.
+# beside their pins. The eco stage also trims the late leaves that the
+# clock stage left without an offset buffer (FLOW_LEAF_TRIM).
 ECO3_CORE_UM := 303.264 189.540
 ECO3_PINS    := $(ROOT)/flow/pin_table.csv
 ECO3_PORT_REGISTERS := smp_in_*
@@ -58,7 +59,7 @@ eco3-copy: $(ECO3_STAMP)
 # The release's flow and checks run on the copy's sources in a build folder
 # of their own. The copied RTL keeps its date while its content stays.
 ECO3_MAKE     = FLOW_CORE_UM="$(ECO3_CORE_UM)" FLOW_PIN_TABLE=$(ECO3_PINS) FLOW_PORT_REGISTERS="$(ECO3_PORT_REGISTERS)" \
-                $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
+                FLOW_LEAF_TRIM=1 $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
                 BUILD=$(ECO3_FLOW) DESIGN_JSON=$(ECO3_DESIGN) RTL_FILES="$(addprefix build/eco3/,$(RTL_FILES))" \
                 FUNC_SDC=$(ECO3_SDC) \
                 BENCH_TB=$(ECO3_BUILD)/tb/fsync_tb.sv LONG_DIR=$(ECO3_BUILD)/long_run \
