@@ -2339,11 +2339,11 @@ def case_staged_template(book):
     case = Case("staged_template", 2323, "CTRL written with its unchanged value 0, the data beat "
                 "landing 2 to 25 cycles before the core reset pin is first sampled low, a "
                 "template packet ending in the core reset behind that transfer, a ring reset "
-                "inside the core reset and released first, then a pair at a threshold only the "
-                "new word reaches")
+                "inside the core reset and released first, or acting 20 to 55 ns after the "
+                "core reset ends, then a pair at a threshold only the new word reaches")
     pairs = [13, 4, 10, 7]
     case.noise = 0.0
-    case.full_rate(100, 4 * 4200)
+    case.full_rate(100, 4 * 7000)
 
     # configuration and pairs, with run 0
     edge = 60
@@ -2360,9 +2360,17 @@ def case_staged_template(book):
     plans = [(6, 100, 192, 120, 1110), (2, 130, 150, 30, 900), (10, 95, 260, 190, 1300),
              (13, 160, 120, 60, 1000), (17, 110, 300, 160, 1500), (21, 180, 200, 90, 1200),
              (25, 120, 240, 45, 1050)]
+
+    # The same with the ring reset held back until the core's reset has ended. The third
+    # figure is the least time in ns from the core's first edge out of reset to the first
+    # ring edge at which the ring reset acts. The core then has taken the configuration,
+    # while the ring has not yet sent the staged word.
+    late_plans = [(9, 140, 29, 120, 1150), (23, 105, 20, 45, 980), (4, 170, 25, 190, 1240),
+                  (15, 125, 50, 30, 1060), (19, 150, 39, 90, 1420)]
     planned = []
     checks = []
-    for k, (spacing, tail, gap, length, hold) in enumerate(plans):
+    for k, (spacing, tail, gap, length, hold) in enumerate(plans + late_plans):
+        late = k >= len(plans)
         chan = k % 4
         pair = pairs[chan]
         segment = (6 + 5 * k) % 16
@@ -2383,27 +2391,36 @@ def case_staged_template(book):
         op.mask = idle
         end = core_edge_after(ring_edge_time(first_ring + 10 + idle))
 
-        # ring reset inside the core reset, released first
+        # ring reset inside the core reset and released first, or just after its end
         cycles = math.ceil(length * PERIOD / RING_PERIOD)
-        ring_op = case.ring_reset(end + gap, cycles, note="in the core reset")
         high = low + hold
+        if late:
+            acting = math.ceil((core_edge_time(high + 3) + gap - RING_FIRST) / RING_PERIOD) + 1
+            ring_edge = core_edge_after(ring_edge_time(acting - 3) - RING_PERIOD)
+            ring_op = case.ring_reset(ring_edge, cycles, note="after the core reset")
+        else:
+            ring_edge = end + gap
+            ring_op = case.ring_reset(ring_edge, cycles, note="in the core reset")
+        ring_high = core_edge_after(ring_edge_time(ring_edge_driven_after(
+            core_edge_time(ring_edge)) + cycles))
+        release = max(high, ring_high)
         case.core_reset(low, high)
-        op.land_by = high + 3 + TRANSFER_EDGES + 400
-        op.done_by = high + 3 + CONFIG_EDGES
-        planned.append((config, op, ring_op, low, high, spacing))
+        op.land_by = release + 3 + TRANSFER_EDGES + 400
+        op.done_by = release + 3 + CONFIG_EDGES
+        planned.append((config, op, ring_op, low, high, spacing, late))
         old = memory_words[address]
         memory_words[address] = words[segment]
         replace_segment(stored[pair], taps, segment)
 
         # nothing lost, ring registers at their reset values
-        case.read(high + 1430, STATUS, note="nothing lost, ctrl at its reset value")
-        case.read(high + 2400, STATUS, note="configuration loaded")
-        case.read(high + 2400, THR_SEARCH, note="reset value")
+        case.read(release + 1430, STATUS, note="nothing lost, ctrl at its reset value")
+        case.read(release + 2400, STATUS, note="configuration loaded")
+        case.read(release + 2400, THR_SEARCH, note="reset value")
 
         # a pair whose pilot B reaches the threshold only on the new word
-        delay = 9 * k - 25
-        start = max(first_sample_after(case, chan, high + 3) + 20 - min(delay, 0),
-                    first_sample_after(case, chan, high + 3500) - 215)
+        delay = 9 * k - 25 if not late else 31 - 11 * (k - len(plans))
+        start = max(first_sample_after(case, chan, release + 3) + 20 - min(delay, 0),
+                    first_sample_after(case, chan, release + 3500) - 215)
         frame = add_frame(case, book, chan, start, pair, delay, (3 * k + 2) % 8, level=12000,
                           level_b=6000, taps=tuple(t.copy() for t in stored[pair]))
         memory = fm.TemplateMemory([memory_words.get(a, 0) for a in range(256)])
@@ -2411,17 +2428,17 @@ def case_staged_template(book):
         regs = config_regs(thr_search=peak_b // 4, thr_lock=peak_b // 4, sclf=0x0222,
                            pilot_sel=pilot_sel(pairs))
         for addr, value in regs.items():
-            case.write(high + 2600, addr, value)
-        case.write(high + 2600, CTRL, 1, note="run")
-        case.read(high + 4300, STATUS, note="running on the new word")
+            case.write(release + 2600, addr, value)
+        case.write(release + 2600, CTRL, 1, note="run")
+        case.read(release + 4300, STATUS, note="running on the new word")
         checks.append((chan, start, address, old))
         edge = edge_of_sample(case, chan, start + 255 + max(delay, 0)) + 800
     case.write(edge, CTRL, 0, note="stop")
     case.beats = [b for b in case.beats if b[0] < edge + 400]
 
     def check(builder):
-        phases = set()
-        for config, op, ring_op, low, high, spacing in planned:
+        phases = {False: set(), True: set()}
+        for config, op, ring_op, low, high, spacing, late in planned:
             data = config.first_ring + 1
             ahead = core_edge_time(low) - ring_edge_time(data)
             written = builder.ring_edge_to_core(data)
@@ -2429,6 +2446,7 @@ def case_staged_template(book):
             end = builder.ring_edge_to_core(op.first_ring + (op.mask & 0xFF) + 8)
             ring_low = builder.ring_edge_to_core(ring_op.first_ring)
             ring_high = builder.ring_edge_to_core(ring_op.first_ring + (ring_op.extra & 0xFFFF))
+            after = ring_edge_time(ring_op.first_ring + 3) - core_edge_time(high + 3)
 
             # the write lands before the pin falls, by no more than the ring's 24 ns
             if not 0 < ahead <= RING_SEES_RESET or low - written != spacing:
@@ -2436,18 +2454,23 @@ def case_staged_template(book):
                                 f"{ahead:.1f} ns before the core reset at {low}")
 
             # the packet follows at once and ends after the ring has seen the reset
-            if op.first_ring != config.next_ring or not seen < end < ring_low:
+            if op.first_ring != config.next_ring or not seen < end < min(ring_low, high):
                 raise CaseError(f"staged_template: packet at ring edge {op.first_ring} ends at "
                                 f"{end}, the core reset seen by {seen}")
 
-            # the ring reset keeps clear of the write and ends before the core reset
+            # the ring reset keeps clear of the write and ends before the core reset, or
+            # acts 20 to 55 ns after the core reset's end
             if ring_low - written < CONFIG_EDGES or not 30 <= ring_high - ring_low <= 200 or \
-                    ring_high + 30 > high:
-                raise CaseError(f"staged_template: ring reset {ring_low} to {ring_high} in the "
-                                f"core reset {low} to {high}")
-            phases.add(int((core_edge_time(low) - RING_FIRST) % RING_PERIOD))
-        if len(phases) < len(planned):
-            raise CaseError(f"staged_template: core resets at ring phases {sorted(phases)} ns")
+                    (late and not 20 <= after <= 55) or (not late and ring_high + 30 > high):
+                raise CaseError(f"staged_template: ring reset {ring_low} to {ring_high}, acting "
+                                f"{after:.1f} ns after the core reset {low} to {high}")
+            moment = core_edge_time(high + 3 if late else low)
+            phases[late].add(int((moment - RING_FIRST) % RING_PERIOD))
+        for late in (False, True):
+            count = sum(1 for plan in planned if plan[-1] == late)
+            if len(phases[late]) < count:
+                raise CaseError(f"staged_template: core resets at ring phases "
+                                f"{sorted(phases[late])} ns")
         for chan, start, address, old in checks:
             check_new_word(builder, chan, start, address, old, none_old=True)
     case.intent.append(check)
