@@ -40,6 +40,11 @@ command = "make eco3-cases"
 says = "eco3 cases: FAIL"
 
 [[fault]]
+patch = "eco/3_resets_and_test_mode/faults/staged_released.patch"
+command = "make eco3-cases"
+says = "eco3 cases: FAIL"
+
+[[fault]]
 patch = "eco/3_resets_and_test_mode/faults/copy_cleared.patch"
 command = "make eco3-cases"
 says = "eco3 cases: FAIL"

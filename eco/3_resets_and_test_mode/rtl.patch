@@ -373,16 +373,17 @@
  
    input  logic         reg_rd,
    input  logic         reg_wr,
-@@ -80,6 +81,8 @@
+@@ -80,6 +81,9 @@
    logic         start;
    logic         template_done;
    logic         template_kept;
 +  logic         template_staged;
 +  logic         staged_kept;
++  logic         staged_held;
  
    // Pack SCLF for reads and transfers
    assign sclf = {4'd0, slip, 1'b0, flywheel_count, 1'b0, check_count};
-@@ -142,7 +145,7 @@
+@@ -142,7 +146,7 @@
    assign stamp_low_read = reg_rd && reg_addr[11:4] == 8'h01 && reg_addr[1:0] == 2'd0;
  
    always_ff @(posedge clk) begin
@@ -391,7 +392,7 @@
        for (int chan = 0; chan < 4; chan++) begin
          stamp_copy[chan] <= '0;
        end
-@@ -218,7 +221,7 @@
+@@ -218,7 +222,7 @@
    // settled by the time the synchronised acknowledge is seen. Configuration
    // waits while the core is in reset, so that a template write staged
    // meanwhile goes first.
@@ -400,30 +401,36 @@
    assign template_done = transfer == WAIT_ACK && cfg_ack_sync && transfer_template;
  
    // Keep a template write that waits for the core over a ring reset
-@@ -229,6 +232,22 @@
+@@ -229,6 +233,28 @@
    // request that no acknowledge answers.
    assign template_kept = transfer == WAIT_ACK && cfg_req && transfer_template && cfg_payload[136] && core_held;
  
-+  // Keep a staged template write over a ring reset during a core reset
++  // Keep a template write staged during a core reset over a ring reset
 +  // A configuration transfer that starts just before the ring sees the core
 +  // reset waits for the core, and a template packet that follows is staged
 +  // behind it. A ring reset then drops the configuration, which the core
-+  // asks for again, and keeps the staged word for the core, which takes it
-+  // with run = 0. The word is kept only while a transfer is armed or
-+  // requested, or about to start, and once kept it stays until the ring
-+  // reset ends.
-+  assign template_staged = template_pending && core_held && !template_kept &&
++  // asks for again, and keeps the staged word for the core. The word counts
++  // as staged during the reset until it is sent, also after the core's
++  // reset ends. It is kept only while a transfer is armed, requested or
++  // free, and once kept it stays until the ring reset ends. A kept template
++  // transfer holds its own word, so that power-up state can send at most
++  // one template write.
++  assign template_staged = template_pending && (core_held || staged_held) && !template_kept &&
 +                           (transfer == ARM || (transfer == WAIT_ACK && cfg_req && !transfer_template) ||
-+                            (transfer == FREE && !cfg_ack_sync));
++                            transfer == FREE);
 +
 +  always_ff @(posedge clk) begin
-+    staged_kept <= rst && (template_staged || staged_kept);
++    staged_held <= template_pending && !template_done && (core_held || staged_held);
++  end
++
++  always_ff @(posedge clk) begin
++    staged_kept <= rst && !template_kept && (template_staged || staged_kept);
 +  end
 +
    always_ff @(posedge clk) begin
      if (rst && !template_kept) begin
        transfer <= FREE;
-@@ -282,7 +301,7 @@
+@@ -282,7 +308,7 @@
  
    // Stage one template word
    always_ff @(posedge clk) begin
@@ -432,7 +439,7 @@
        template_pending <= 1'b0;
      end else if (tmpl_valid && (!template_pending || template_done)) begin
        template_pending <= 1'b1;
-@@ -318,19 +337,19 @@
+@@ -318,19 +344,19 @@
    end
  
    // Hold the request until the acknowledge

@@ -3,7 +3,7 @@ in reset, so it can reach the core ahead of a template write staged meanwhile.
 
 --- a/build/eco3/rtl/ring_regs.sv
 +++ b/build/eco3/rtl/ring_regs.sv
-@@ -221,7 +221,7 @@
+@@ -222,7 +222,7 @@
    // settled by the time the synchronised acknowledge is seen. Configuration
    // waits while the core is in reset, so that a template write staged
    // meanwhile goes first.

@@ -4,7 +4,7 @@ release 1.3 does.
 
 --- a/build/eco3/rtl/ring_regs.sv
 +++ b/build/eco3/rtl/ring_regs.sv
-@@ -145,7 +145,7 @@
+@@ -146,7 +146,7 @@
    assign stamp_low_read = reg_rd && reg_addr[11:4] == 8'h01 && reg_addr[1:0] == 2'd0;
  
    always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ staged behind a configuration transfer, as release 1.3 does.
 
 --- a/build/eco3/rtl/ring_regs.sv
 +++ b/build/eco3/rtl/ring_regs.sv
-@@ -301,7 +301,7 @@
+@@ -308,7 +308,7 @@
  
    // Stage one template word
    always_ff @(posedge clk) begin

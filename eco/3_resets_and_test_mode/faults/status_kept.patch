@@ -3,7 +3,7 @@ in reset, so STATUS and STAMP show the values from before the reset.
 
 --- a/build/eco3/rtl/ring_regs.sv
 +++ b/build/eco3/rtl/ring_regs.sv
-@@ -182,7 +182,7 @@
+@@ -183,7 +183,7 @@
  
    // Show the core's reset state while the core is in reset
    always_ff @(posedge clk) begin
