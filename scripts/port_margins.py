@@ -22,6 +22,8 @@ GROUPS = {
         ("scan_en", "in", r"scan_en$"),
         ("func_in", "in", r"(smp_in_|ring_in_|time_in_)"),
         ("func_out", "out", r"(smp_out_|est_|ring_out_)"),
+        ("ring_in", "in", r"ring_in_"),
+        ("ring_out", "out", r"ring_out_"),
     ],
 }
 CORNERS = ("SS", "TT", "FF")
