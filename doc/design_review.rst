@@ -347,11 +347,11 @@ gatesim run of the first sign-off found F6.
        refuses the word; with a ring reset meanwhile the word is lost
        without a flag.
      - minor
-     - None in the RTL: withdrawing an unanswered request could change a
-       payload that a just-released core is taking. The interface states
-       the window and its outcome.
-     - none (text); run ``reset_template`` covers a write that the ring sees
-       during the reset
+     - Release 1.4 (ECO 3) keeps the staged word over the ring reset and
+       drops only the configuration transfer, so no request is withdrawn
+       that the core has not answered.
+     - run ``staged_template``; run ``reset_template`` covers a write that
+       the ring sees during the reset
    * - F2
      - At power-up from random contents, either reset order, the ring can
        keep a template transfer and send it.
@@ -363,8 +363,11 @@ gatesim run of the first sign-off found F6.
      - STAMP word 0 read before a core reset, word 1 read 1 us into it: the
        copy from before the reset is returned.
      - minor
-     - The copy is cleared while the ring sees the core in reset.
-     - run ``reset_status`` (STAMP words 1 to 3 in a reset)
+     - Release 1.3 cleared the copy while the ring saw the core in reset,
+       which tore a stamp read across a reset shorter than 1 us. Release
+       1.4 keeps the copy, as the copy rule asks, and a read that begins
+       with word 0 in the reset copies the reset state.
+     - runs ``reset_status`` and ``copy_reset``
    * - F4
      - The stamp store's comment gave 12 samples as the bound, the
        specification 11.
@@ -388,3 +391,70 @@ gatesim run of the first sign-off found F6.
        the payload's template bit is set, so power-up can at worst send one
        template write.
      - sign-off gatesim from random and all-ones starts (run 53)
+
+ECO 3, template writes, the stamp copy and test mode
+----------------------------------------------------
+
+The change of release 1.4 was reviewed by working cases through its RTL on
+a bench of the whole block: a ring reset beginning in each state of the
+transfer machine with the core in reset or running, the core's reset
+ending before, inside and after the ring reset, one-cycle ring resets, a
+second template packet while the kept word waits, power-up from zeros,
+ones and 1,500 random contents in three reset orders, STAMP reads in
+every ring cycle around the core's reset edges, and test mode entered and
+left. Rows G1 to G5 are what the review found. The review's benches were
+throwaway runs outside the project, and the runs named below stand for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Power-up with a kept template transfer and a kept staged word, core
+       released first: the core takes the transfer's word, the ring sees
+       the core's release before the acknowledge, and then sends the staged
+       word as well, two template writes of undefined contents.
+     - minor
+     - A kept template transfer holds its own word, so the staged word is
+       kept only behind a transfer that the ring reset dropped.
+     - none in the project's runs; the review's bench on release 1.4's
+       RTL, 996 starts from zeros, ones and random contents in three reset
+       orders, gave at most one template write and no configuration
+   * - G2
+     - The core's reset ends, it takes the configuration that started
+       before its reset, and a ring reset takes effect 20 to 55 ns later,
+       before the staged word is sent: the word is lost without a flag.
+     - minor
+     - A word staged while the ring saw the core in reset is kept over a
+       ring reset until it is sent (``staged_held``).
+     - run ``staged_template``; fault ``staged_released``
+   * - G3
+     - A ring reset that takes effect in the last three core cycles of the
+       core reset: the core's synchroniser still shows the dropped
+       configuration, the core takes it first and refuses the kept word if
+       its ``run`` is 1 (TMPL_REFUSED set).
+     - minor
+     - None in the RTL: the outcome follows the order of the writes and is
+       flagged. The interface states the boundary.
+     - none (text)
+   * - G4
+     - The specification said that every assertion is off while
+       ``test_mode`` is 1, where the RTL keeps them off until the domain's
+       next reset.
+     - editorial
+     - The specification says what the RTL does.
+     - none (text); ``make check-test-mode``
+   * - G5
+     - The release also changes the layout flow (the sample inputs'
+       registers and the late leaves), which none of the three RTL mends
+       needs.
+     - minor
+     - These are the layout items of the same release, and the
+       specification's ECO 3 section states them.
+     - runs of release 1.4 (``runs/r16_release_1_4.rst``)

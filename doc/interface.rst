@@ -564,19 +564,25 @@ from edge *k* + 4.
        time reads invalid until the first snapshot after the reset's end
        (within 50 ns). If the ring is in reset when the core's reset ends,
        the ring sends its values within 1 us of its own release. After a
-       ring reset during a core reset, the core runs on the ring's values.
+       ring reset during a core reset, the core runs on the ring's values,
+       unless the ring reset takes effect in the last three core cycles
+       (2.7 ns) of the core reset (see `Order of meeting requests`_).
        From 1 us into the reset until the core's first status after it,
-       STATUS, STAMP and STAMP_VALID read the core's reset state.
+       STATUS, STAMP and STAMP_VALID read the core's reset state, so a
+       STAMP word 0 read then copies the reset state. Words 1 to 3 still
+       return the copy that word 0 took, also when word 0 was read before
+       the reset.
    * - ring
      - Registers return to their defaults and sticky bits clear. The core keeps
        its configuration and runs on, so CTRL may then read 0 while STATUS
        bit 0 reads 1. A transfer that the ring had started still reaches the
        core with the values written before the reset. Register reset values
-       are never sent to the core by a ring reset, and a template write
-       whose transfer waits for a core in reset is kept and sent after both
-       resets. After power-up the ring may so send one template write of
-       undefined contents, into a memory whose contents are undefined until
-       the templates are loaded. STAMP and STAMP_VALID
+       are never sent to the core by a ring reset. A template write that
+       waits for a core in reset, in its transfer or staged behind another,
+       is kept and sent after both resets, and a staged one stays kept
+       until it is sent. After power-up the ring may so send one template
+       write of undefined contents, into a memory whose contents are
+       undefined until the templates are loaded. STAMP and STAMP_VALID
        read 0 until the core's next status, within 1 us. A ring reset that
        takes effect within 200 ns of a configuration write may keep that
        write from the core, which then keeps its earlier values. The ring
@@ -630,5 +636,11 @@ None of these is visible at the ports except through the rules above.
        first. The ring sees the reset up to 24 ns after it takes effect. A
        configuration transfer that starts in that time is taken first when
        the reset ends, so a template write staged behind it meets the new
-       ``run`` and is refused if that is 1, or is lost without a flag if a
-       ring reset comes before the core's reset ends
+       ``run`` and is refused if that is 1. A ring reset that comes before
+       the word is sent keeps the word, also after the core's reset has
+       ended. If the ring reset takes effect while the core is in reset,
+       it drops that configuration transfer and the core takes the word
+       after both resets with ``run`` = 0. If it takes effect in the last
+       three core cycles (2.7 ns) of the core reset or later, the core has
+       taken or still takes the configuration first, and the word meets
+       its ``run`` as above

@@ -441,16 +441,26 @@ transfer, so a template write staged during the reset goes first when the
 reset ends. The core's first status after the reset has the
 configuration-loaded bit clear, and the ring then sends the configuration.
 
-A ring reset clears the ring's transfer, except a template transfer that
-waits for a core in reset: the core has not taken that one, so the ring
-keeps it and sends it when the core's reset ends. The state is kept only
-while the request is high and the payload's template bit agrees, because
-at power-up both resets are low together and the rule would keep whatever
-state the ring powered up with. The ring can then send one template write
-of undefined contents after power-up, whichever reset ends first, but
-never a configuration and never a request that no acknowledge answers. The
-template memory is undefined after power-up until the templates are
-loaded, so the write changes nothing that is defined.
+A ring reset clears the ring's transfer, except a template write that
+waits for a core in reset: the core has not taken it, so the ring keeps it
+and sends it when both resets have ended. A template transfer is kept only
+while its request is high and the payload's template bit agrees. A
+template word staged while the ring saw the core in reset is kept until it
+is sent, also after the core's reset has ended, when a ring reset begins
+while a transfer is armed, requested or free. Such a word waits behind a
+configuration transfer that started in the 24 ns before the ring saw the
+core reset. The ring reset drops that configuration transfer, the core
+asks for the configuration after its reset, and the staged word goes
+first. No transfer starts during the ring reset. A ring reset that takes
+effect in the last three core cycles of the core reset drops the request
+too late for the core's synchroniser, and the core then takes that
+configuration first. The conditions limit what power-up can keep,
+because at power-up both resets are low together and the ring starts from
+whatever state it powered up with. The ring can then send one template
+write of undefined contents after power-up, whichever reset ends first,
+but never a configuration and never a request that no acknowledge
+answers. The template memory is undefined after power-up until the
+templates are loaded, so the write changes nothing that is defined.
 
 Each receiver takes the payload at most four of its own cycles after the
 request rose, and the payload cannot change until the acknowledge has
@@ -520,7 +530,11 @@ register in ``reset_sync``, so its assertion and release are both synchronous
 and timed, and every register of the domain takes it as a synchronous reset.
 No ASAP7 scan flip-flop has an asynchronous reset, so none is used. A reset
 that reached some registers one cycle before others could otherwise tear a
-held payload. In shift mode the resets are held inactive.
+held payload. In shift mode the resets are held inactive. The registers
+then hold shifted and captured data, which no functional rule governs, and
+the domain may run on it after test mode until its next reset, so every
+assertion of the RTL is off from test mode until that reset
+(``checks_off`` of ``reset_sync``).
 
 Floorplan
 ---------
@@ -851,4 +865,49 @@ versions of the mends stand in it as faults.
 Its own runs. The four cases of the mends stand as an extra bench beside
 the twelve runs of the bench (``tests/README.rst``). ``make eco2-cases``
 runs them on the copy, and ``make eco2-cases-1.2`` on release 1.2's RTL,
+where each of them fails.
+
+ECO 3: template writes, the stamp copy and test mode (release 1.4)
+-------------------------------------------------------------------
+
+What changes. A ring reset that begins while the ring sees the core in
+reset keeps a template word staged behind a transfer, and the core takes it
+after both resets (Unit boundaries above, and the interface's Resets and
+Order of meeting requests). Words 1 to 3 of STAMP return the copy that
+word 0 took, whatever core resets come between the reads. The assertions
+of the RTL are off from test mode until their domain's next reset. The
+registers, ports, estimate word, clocks, modes and port budgets are
+unchanged, and so are the cells of the last part: synthesis gives the same
+netlist with and without it.
+
+Names. ``ring_regs`` holds ``template_staged``, ``staged_held`` (a word
+staged while the ring saw the core in reset, until it is sent) and
+``staged_kept``, and resets ``stamp_copy`` with the ring reset alone. ``reset_sync`` gives each
+domain ``checks_off``, from a register that only assertions read, so
+synthesis removes it. Every module with assertions takes ``checks_off``.
+
+Why a new layout. The placement stage moves the sample inputs' registers
+beside their pins (``FLOW_PORT_REGISTERS`` = ``smp_in_*``). Release 1.3's
+timing-driven placement had pulled ``port_chan[1]`` and ``port_valid`` 104
+and 124 um into the core, towards their loads, which cut the margin of the
+sample inputs at SS to 221.5 ps. The move changes the placement and the
+clock tree of the west edge, so release 1.4 is laid out anew from the
+patched copy, like release 1.3, with the same core (``FLOW_CORE_UM``) and
+release 1.1's pins (``FLOW_PIN_TABLE``). The new tree left more late
+leaves of the peak lists without an offset buffer, and its mean rose after
+them, so the eco stage trims such a leaf by the flavour of its driver
+(``FLOW_LEAF_TRIM``). ``make eco3-copy`` copies the
+sources to ``build/eco3/``, applies ECO 1's and ECO 2's patches and then
+ECO 3's patches of the RTL and the bench's case folder, and ``make eco3``
+lays the copy out in ``build/eco3/flow/``. ``signoff/fsync_eco3.toml``
+(name ``fsync_eco3``) signs it off with the block's limits, which
+``signoff/fsync_eco3.limits.toml`` includes from the locked
+``signoff/fsync.limits.toml``. Nine wrong versions of the mends of ECO 2
+and ECO 3 stand in it as faults.
+
+Its own runs. ``staged_template`` and ``copy_reset`` join the four runs of
+ECO 2 as an extra bench (``tests/README.rst``), and ``make eco3-cases``
+runs all six on the copy. ``make check-test-mode`` runs the test mode
+testbench. ``make eco3-cases-1.3`` and ``make check-test-mode-1.3`` run the
+new and changed runs and the test mode testbench on release 1.3's RTL,
 where each of them fails.
