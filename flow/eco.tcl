@@ -499,10 +499,23 @@ foreach {corner side} {ss max ff min} {
 # last one first, as long as hold at the register keeps the floor at FF and
 # SS. The shift mode is checked
 # below, and a path that falls under the floor there gets its flavours
-# back. A flavour keeps the footprint, so no wire moves.
+# back. A flavour keeps the footprint, so no wire moves. The chain of a
+# port ends at the first cell that is no input or hold buffer, or, for a
+# port of FLOW_PORT_REGISTERS, whose register stands beside its pin, at
+# that register, so that hold buffers behind a gate count too.
 set input_floor 10.0
+set registered {}
+if {[info exists ::env(FLOW_PORT_REGISTERS)]} {
+    foreach port [get_ports $::env(FLOW_PORT_REGISTERS)] {
+        set ends {}
+        foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend ends [get_full_name $pin] }
+        dict set registered [get_full_name $port] $ends
+    }
+}
 proc input_chain {bterm} {
     set cells {}
+    set ends {}
+    if {[dict exists $::registered [$bterm getName]]} { set ends [dict get $::registered [$bterm getName]] }
     set net [$bterm getNet]
     while {$net ne "NULL"} {
         set loads {}
@@ -510,9 +523,12 @@ proc input_chain {bterm} {
             if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
         if {[llength $loads] != 1} break
+        set load [sta::db_to_sta_pin [lindex $loads 0]]
         set inst [[lindex $loads 0] getInst]
-        if {![regexp {^(hold|input)[0-9]+$} [$inst getName]]} {
-            return [list $cells [sta::db_to_sta_pin [lindex $loads 0]]]
+        if {[llength $ends]} {
+            if {[get_full_name $load] in $ends} { return [list $cells $load] }
+        } elseif {![regexp {^(hold|input)[0-9]+$} [$inst getName]]} {
+            return [list $cells $load]
         }
         lappend cells $inst
         set net [[$inst findITerm Y] getNet]
