@@ -44,3 +44,18 @@ fsync_eco2,setup_slack_ns,0.030284
 fsync_eco2,synth_cells,89223
 fsync_eco2,timed_endpoints,120639
 fsync_eco2,wire_length_um,1.00076e+06
+fsync_eco3,bench_est_latency_cycles,203
+fsync_eco3,bench_sample_rate_msps,275.03
+fsync_eco3,cell_area_um2,16633
+fsync_eco3,core_area_um2,57480.7
+fsync_eco3,die_area_um2,59628.2
+fsync_eco3,excepted_endpoints,1705
+fsync_eco3,exceptions,21
+fsync_eco3,hold_slack_ns,0.01143
+fsync_eco3,max_delays_ns,25.727
+fsync_eco3,period_ns,0.909
+fsync_eco3,power_mw,151.354
+fsync_eco3,setup_slack_ns,0.031944
+fsync_eco3,synth_cells,89410
+fsync_eco3,timed_endpoints,120648
+fsync_eco3,wire_length_um,980499
