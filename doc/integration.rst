@@ -9,10 +9,13 @@ edge, and shares the register ring, station time and scan with the level
 above on the north and south edges. This page gives what you need to place
 the two instances, feed them and time them against the chip.
 
-Every measured figure here comes from run 33, which is ``make signoff`` from
+Most measured figures here come from run 33, which is ``make signoff`` from
 a clean checkout of commit e85b77e on the RTL frozen at commit 2372539
-(``runs/README.rst``), and which passed sign-off. Each table and sentence names its run, so
-that a later run can replace the figures one by one.
+(``runs/README.rst``), and which passed sign-off. The margins at the port
+registers and across the ring link come from run 62, the sign-off of
+release 1.4, which the chip closes its ring link on. Each table and
+sentence names its run, so that a later run can replace the figures one by
+one.
 
 Outline and pins
 ----------------
@@ -409,53 +412,53 @@ than its budget allows by the hold margin. An output leaves its pin earlier
 than its budget needs by the setup margin, and holds after the edge for the
 hold margin.
 
-.. list-table:: Margins at the port registers (run 33, sign-off timing, ps)
+.. list-table:: Margins at the port registers (run 62, release 1.4, sign-off timing, ps)
    :header-rows: 1
 
    * - Ports
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - ``smp_in_*``
-     - 276.2 / 351.6 / 393.9
-     - 43.3 / 26.0 / 11.9
+     - 287.0 / 365.4 / 396.9
+     - 44.6 / 25.4 / 14.3
    * - ``smp_out_*``
-     - 281.6 / 343.4 / 378.3
-     - 125.8 / 83.2 / 59.5
+     - 292.2 / 350.2 / 382.8
+     - 126.0 / 84.8 / 60.8
    * - ``est_*``
-     - 230.4 / 312.3 / 357.2
-     - 143.9 / 96.4 / 69.9
+     - 165.3 / 271.3 / 330.8
+     - 172.5 / 113.8 / 79.0
    * - ``ring_in_*``
-     - 3,370.8 / 3,624.6 / 3,762.5
-     - 37.0 / 21.9 / 12.3
+     - 3,211.0 / 3,519.8 / 3,693.2
+     - 57.7 / 36.5 / 23.4
    * - ``ring_out_*``
-     - 3,897.5 / 3,988.3 / 4,036.9
-     - 160.9 / 107.2 / 75.6
+     - 3,857.6 / 3,961.9 / 4,019.3
+     - 190.0 / 125.0 / 87.8
    * - ``time_in_value``
-     - 5,446.7 / 5,530.8 / 5,576.8
-     - 55.6 / 29.1 / 18.0
+     - 5,448.1 / 5,532.1 / 5,578.1
+     - 54.9 / 28.9 / 17.8
    * - ``scan_in`` (shift)
-     - 2,269.6 / 2,454.0 / 2,562.0
-     - 85.1 / 49.4 / 23.2
+     - 2,290.7 / 2,471.3 / 2,575.1
+     - 83.5 / 53.0 / 27.6
    * - ``scan_out`` (shift)
-     - 2,282.2 / 2,478.7 / 2,587.2
-     - 105.0 / 69.8 / 49.4
+     - 2,394.6 / 2,546.2 / 2,630.4
+     - 204.7 / 133.8 / 93.3
    * - ``scan_en`` (shift)
-     - 1,096.6 / 1,660.7 / 1,959.5
-     - 129.8 / 74.8 / 37.0
+     - 1,246.6 / 1,754.6 / 2,030.1
+     - 58.9 / 31.3 / 11.4
    * - functional inputs (shift)
-     - 2,044.3 / 2,289.6 / 2,418.9
-     - 34.3 / 25.4 / 10.4
+     - 1,876.8 / 2,181.2 / 2,348.2
+     - 40.7 / 25.2 / 14.7
    * - functional outputs (shift)
-     - 2,584.1 / 2,685.3 / 2,736.2
-     - 123.8 / 83.9 / 61.6
+     - 2,544.7 / 2,649.1 / 2,708.1
+     - 127.2 / 85.2 / 61.5
    * - ``core_rst_n``
-     - 862.2 / 877.4 / 882.7
+     - 863.4 / 878.1 / 883.3
      - not timed
    * - ``ring_rst_n``
-     - 7,947.0 / 7,964.2 / 7,970.9
+     - 7,945.3 / 7,964.6 / 7,970.8
      - not timed
    * - ``time_rst_n``
-     - 9,945.6 / 9,962.1 / 9,971.6
+     - 9,944.8 / 9,961.6 / 9,971.2
      - not timed
 
 The sign-off command writes these paths for each mode and corner under
@@ -533,7 +536,7 @@ budgets. With ring_clk at both pins at the same moment, the link leaves the
 figures below for the wire between the pins and for the second instance's
 ring_clk arriving late.
 
-.. list-table:: Link from one instance's ring_out to the next one's ring_in (run 33, from the sign-off margins, ps)
+.. list-table:: Link from one instance's ring_out to the next one's ring_in (run 62, release 1.4, from the sign-off margins, ps)
    :header-rows: 1
 
    * - Check
@@ -541,21 +544,21 @@ ring_clk arriving late.
      - TT
      - FF
    * - Setup, for wire delay plus skew
-     - 6,468.3
-     - 6,812.9
-     - 6,999.4
+     - 6,268.6
+     - 6,681.7
+     - 6,912.5
    * - Hold, for the second instance's clock arriving late
-     - 197.9
-     - 129.1
-     - 87.9
+     - 247.7
+     - 161.5
+     - 111.2
    * - Setup in capture cycles at scan_clk
-     - 3,628.4
-     - 3,974.9
-     - 4,161.7
+     - 3,428.3
+     - 3,843.6
+     - 4,074.9
    * - Hold in capture cycles at scan_clk
-     - 177.9
-     - 111.1
-     - 70.2
+     - 227.5
+     - 143.5
+     - 93.6
 
 The setup figure is the sum of the two setup margins less the part of the
 period that the budgets leave (0.8 ns of ring_clk, 1.0 ns of scan_clk). The
@@ -563,7 +566,8 @@ hold figure is the sum of the two hold margins. In capture cycles it is that
 sum less 20 ps, because the hold margin of ``ring_in_*`` then counts from
 20 ps after the edge, while ``ring_out_*`` is only held until the edge. The
 capture rows use the shift-mode margins of the ring ports alone, which the
-table above merges with the other functional ports.
+table above merges with the other functional ports and ``make
+r14-port-margins`` prints as rows of their own.
 
 Station time comes in as the 64-bit ``time_in_value`` with a new value every
 time_clk cycle. Feed both instances from the same bus and the same time_clk,
@@ -748,3 +752,29 @@ and for the chip it changes the following:
 * The 14 core scan chains hold 1,560 or 1,561 flops, against 1,433 to
   1,445 in release 1.2, so a shift takes 116 cycles more; the chains still
   invert.
+
+Release 1.4 (ECO 3)
+-------------------
+
+Release 1.4 mends three faults of release 1.3 and restores the sample
+inputs' margin (the specification's ECO 3 section). It is a new layout of
+the patched sources with the outline and pins of release 1.1, and for the
+chip it changes the following:
+
+* A template write staged behind a configuration transfer is kept over a
+  ring reset that comes while the core is in reset or before the word is
+  sent, and the core takes it after both resets (the interface's Order of
+  meeting requests). After power-up the ring may still send one template
+  write of undefined contents, and never more than one.
+* STAMP words 1 to 3 return the copy that word 0 took, also across a core
+  reset.
+* The RTL's assertions are off from test mode until each domain's next
+  reset, so a simulation of the chip's scan test with the block's RTL does
+  not stop on them. No cell changes for this.
+* The registers of ``smp_in_*`` stand beside their pins, and the margins at
+  the port registers and across the ring link are those of the tables
+  above, from the sign-off of release 1.4. Every wire and cell inside the
+  block is new, so use release 1.4's LEF, Liberty and netlist. The views
+  are collected in ``build/handoff/1.4`` (``make handoff``).
+* The clocks, resets, modes, constraints, port budgets, the estimate word
+  and its latency are release 1.3's.

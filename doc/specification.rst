@@ -568,6 +568,9 @@ The floorplan stage takes the frozen core from ``FLOW_CORE_UM``. The pins
 stage places each signal pin where release 1.1's layout has it, from the
 table ``flow/pin_table.csv``; left to itself it would place them anew for
 the larger netlist, and the chip would have to route both instances again.
+Release 1.4 (ECO 3) keeps the same outline and pins at 55.85% (15,723 +
+16,381 um2 of scan netlist and macros), and its placement stage moves the
+sample inputs' registers beside their pins (``FLOW_PORT_REGISTERS``).
 
 A history tile of two 33.25 um banks and their shared pin channel is 96.4 um
 wide, so two tiles and the channel between them fill about 66% of
@@ -865,7 +868,9 @@ versions of the mends stand in it as faults.
 Its own runs. The four cases of the mends stand as an extra bench beside
 the twelve runs of the bench (``tests/README.rst``). ``make eco2-cases``
 runs them on the copy, and ``make eco2-cases-1.2`` on release 1.2's RTL,
-where each of them fails.
+where each of them fails. The targets and files named in this section
+build release 1.3 at commit b7377aa. Release 1.4 applies the same patches
+in ``make eco3-copy`` and runs these cases in ``make eco3-cases``.
 
 ECO 3: template writes, the stamp copy and test mode (release 1.4)
 -------------------------------------------------------------------
