@@ -5,8 +5,9 @@ Each row is one run of the flow on the full design. Slack is at SS
 (0.63 V, 100 C) with 5% OCV and the 3% setup uncertainty, in ps. Area is
 standard-cell area in um2. The records beside this page give the cause
 and the fix of each run that decided something. ``signoff.csv`` holds
-the main figures of run 33 for ``fsync``, of run 42 for ``fsync_eco1``
-and of run 53 for ``fsync_eco2``; ``make signoff SIGNOFF_FLAGS=--record``
+the main figures of run 33 for ``fsync``, of run 42 for ``fsync_eco1``,
+of run 53 for ``fsync_eco2`` and of run 62 for ``fsync_eco3``;
+``make signoff SIGNOFF_FLAGS=--record``
 writes it, runs 41 and 45 wrote the first two again with the same values,
 and later sign-off runs are held within 2% of it.
 
@@ -563,3 +564,93 @@ and later sign-off runs are held within 2% of it.
      - 0; SIGNOFF PASS fsync_eco2, 30 checks, nothing open
      - 16,652 (99,612 cells)
      - r15_release_1_3.rst
+   * - 55
+     - 9151954
+     - ``make eco3-cases-1.3``, ``make check-test-mode-1.3``: the new tests on release 1.3's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; every run fails (4, 21 and 6 errors; an assertion in shift)
+     - n/a
+     - r16_release_1_4.rst
+   * - 56
+     - working copy before 4b5f9c2
+     - first layout of release 1.4 to the final stage (flow's timer)
+     - +17.0 after placement, +30.0 after the eco stage
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0; ``make check-schedule`` FAIL, a peak-list register 18.3 ps from plan
+     - n/a
+     - r16_release_1_4.rst
+   * - 57
+     - working copy before 4b5f9c2 (on run 56's routes)
+     - eco stage with the trim of bare late leaves
+     - +30.0
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0; worst scheduled sink 13.2 ps
+     - n/a
+     - r16_release_1_4.rst
+   * - 58
+     - working copy before 4b5f9c2 (on run 57's build)
+     - ``signoff run``, stopped for the review's RTL fixes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a; lock to power passed, no verdict
+     - n/a
+     - r16_release_1_4.rst
+   * - 59
+     - working copy before 82e2085
+     - second layout of release 1.4, with the review's fixes
+     - +31.9 after placement, +30.0 after the eco stage
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0; sample inputs 237.7 ps at SS (flow's timer)
+     - n/a
+     - r16_release_1_4.rst
+   * - 60
+     - working copy before 82e2085 (on run 59's routes)
+     - eco stage with the walk to the registers of the sample inputs
+     - +30.0
+     - 0
+     - +11.0 func, +8.9 scan (FF)
+     - 0
+     - 0; sample inputs 284.0 ps at SS (flow's timer)
+     - n/a
+     - r16_release_1_4.rst
+   * - 61
+     - 82e2085
+     - ``make signoff SIGNOFF_FLAGS=--record``, clean checkout: release 1.4
+     - +31.9 (sign-off, extracted)
+     - 0
+     - +13.5 func, +11.4 scan (sign-off, FF)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF FAIL fsync_eco3: gatesim (an estimate before the power-up reset acted), 28 passed; every own check passed
+     - 16,633 (99,486 cells)
+     - r16_release_1_4.rst
+   * - 62
+     - 8b42f1f (on run 61's build)
+     - ``make signoff SIGNOFF_FLAGS=--record`` with the bench patch
+     - +31.9 (sign-off, extracted)
+     - 0
+     - +13.5 func, +11.4 scan (sign-off, FF)
+     - 0
+     - 0; DRC and LVS pass; SIGNOFF PASS fsync_eco3, 29 checks, faults 9 of 9; every own check passed
+     - 16,633 (99,486 cells)
+     - r16_release_1_4.rst
+   * - 63
+     - 4c61f4a (on run 61's build)
+     - ``signoff run signoff/fsync_eco3.toml --release``
+     - +31.9 (sign-off, extracted)
+     - 0
+     - +13.5 func, +11.4 scan (sign-off, FF)
+     - 0
+     - 0; SIGNOFF PASS fsync_eco3, 30 checks, nothing open
+     - 16,633 (99,486 cells)
+     - r16_release_1_4.rst
